@@ -1,0 +1,138 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Synthesis, layout and equivalence rules for each level
+# -----------------------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+ROOT    ?= $(CURDIR)
+BUILD   ?= build
+THREADS ?= 4
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM         := $(PLATFORM_DIR)/lib/NLDM
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+commas = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+# Top, RTL and SDC of a level, from designs/LEVEL.json
+design_field = $(shell python3 $(ROOT)/scripts/design_field.py $(ROOT)/designs/$(1).json $(2))
+
+# Kit macros named in the design's "macros", plus LEVEL_MACRO_LIBS and
+# LEVEL_MACRO_LEFS for hardened blocks
+macro_libs = $(wildcard $(foreach m,$(call design_field,$(1),macros),$(NLDM)/$(m).lib)) $($(1)_MACRO_LIBS)
+macro_lefs = $(wildcard $(foreach m,$(call design_field,$(1),macros),$(PLATFORM_DIR)/lef/$(m).lef)) $($(1)_MACRO_LEFS)
+
+# Slow-corner cell libraries, as tools/synth.tcl reads them
+slow_libs = $(foreach vt,LVT RVT SLVT,\
+              $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+              $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+              $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+              $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+              $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth-%: FORCE
+	@mkdir -p $(BUILD)/$*/synth
+	rm -f $(BUILD)/$*/synth/record.json
+	SYNTH_TOP=$(call design_field,$*,top) \
+	SYNTH_RTL="$(call design_field,$*,files)" \
+	SYNTH_SDC=$(call design_field,$*,flow sdc 0) \
+	SYNTH_OUT=$(BUILD)/$*/synth \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
+	SYNTH_MACRO_LEFS="$(call macro_lefs,$*)" \
+	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(GATESYN) --run-record $(BUILD)/$*/synth/record.json tools/synth.tcl \
+	  > $(BUILD)/$*/synth/gatesyn.log 2>&1 || (tail -20 $(BUILD)/$*/synth/gatesyn.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$*/synth/gatesyn.log
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# The ORFS flow on the router, from the synthesized netlist. A new netlist or
+# SDC renews 1_synth.odb first; make then redoes only the stages behind it.
+# LAYOUT_STAGE picks the flow target (place by default, or a do-STAGE step).
+LAYOUT_STAGE ?= place
+
+orfs_results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
+orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+                 WORK_HOME=$(abspath $(BUILD))/$(1) \
+                 OPENROAD_EXE=$(LAYPNR) \
+                 NUM_CORES=$(THREADS) \
+                 SYNTH_NETLIST_FILES=$(abspath $(BUILD))/$(1)/synth/$(1).v
+
+layout-%: FORCE
+	@test -f $(BUILD)/$*/synth/$*.v || (echo "layout-$*: run synth-$* first"; exit 1)
+	@mkdir -p $(call orfs_results,$*)
+	if ! cmp -s $(BUILD)/$*/synth/$*.v $(call orfs_results,$*)/1_2_yosys.v || \
+	   ! cmp -s $(call design_field,$*,flow sdc 0) $(call orfs_results,$*)/1_2_yosys.sdc; then \
+	  cp $(BUILD)/$*/synth/$*.v $(call orfs_results,$*)/1_2_yosys.v && \
+	  cp $(call design_field,$*,flow sdc 0) $(call orfs_results,$*)/1_2_yosys.sdc && \
+	  $(call orfs_make,$*) do-1_synth; \
+	fi
+	$(call orfs_make,$*) \
+	  -o $(call orfs_results,$*)/1_2_yosys.v \
+	  -o $(call orfs_results,$*)/1_2_yosys.sdc \
+	  $(LAYOUT_STAGE)
+
+# DEF and netlists of the placed design, for the checks and for eqcheck
+export-%: FORCE
+	MCI_EXPORT_DB=$(call orfs_results,$*)/3_place.odb \
+	MCI_EXPORT_STEM=$(abspath $(BUILD))/$*/$*_place \
+	MCI_EXPORT_DROP_PORTS="scan_out*" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/export.tcl \
+	  > $(BUILD)/$*/export.log 2>&1 || (tail -20 $(BUILD)/$*/export.log; exit 1)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# eqcheck refuses links and inputs in its own folder, so it runs in the real
+# build folder with the inputs one level down. Scan is held off, and the
+# scan outputs, which the RTL ties low, are taken off both sides.
+eq_dir = $(realpath $(BUILD))/$(1)/eqcheck
+
+equiv-%: FORCE
+	@test -f $(BUILD)/$*/$*_place_eq.v || (echo "equiv-$*: run export-$* first"; exit 1)
+	rm -rf $(call eq_dir,$*)
+	mkdir -p $(call eq_dir,$*)/in
+	cp $(BUILD)/$*/$*_place_eq.v $(call eq_dir,$*)/in/net.v
+	cp -r $(BUILD)/$*/synth/stages $(call eq_dir,$*)/in/stages
+	$(GATESYN) ref --top $(call design_field,$*,top) \
+	  $(foreach lib,$(slow_libs) $(call macro_libs,$*),--lib $(lib)) \
+	  $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) \
+	  --remove-port scan_out \
+	  -o $(call eq_dir,$*)/in/ref.v $(call design_field,$*,files) \
+	  > $(call eq_dir,$*)/ref.log 2>&1 || (tail -20 $(call eq_dir,$*)/ref.log; exit 1)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(call design_field,$*,top)'"; \
+	  echo "verilog_design2_top: '$(call design_field,$*,top)'"; \
+	  echo "liberty_files: [$(call commas,$(slow_libs) $(call macro_libs,$*))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call commas,$(call design_field,$*,clocks all port))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(call eq_dir,$*)/job.yaml
+	cd $(call eq_dir,$*) && $(EQCHECK) --config job.yaml
+
