@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# config.mk  Partition flow settings, mci_part
+# -----------------------------------------------------------------------------
+
+MCI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+MCI_FLOW := $(MCI_ROOT)/flow/mci_part
+MCI_COMMON := $(MCI_ROOT)/flow/common
+
+# =============================================================================
+# Design and libraries
+# =============================================================================
+
+export DESIGN_NAME     = mci_part
+export DESIGN_NICKNAME = mci_part
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(MCI_ROOT)/rtl/common/mci_clock_gate.sv \
+                       $(MCI_ROOT)/rtl/common/mci_sram_128x64.sv \
+                       $(sort $(wildcard $(MCI_ROOT)/rtl/part/*.sv))
+# clk_core at 888 ps from the first run. SDFH's hold checks on SI carry no
+# condition on SE, so hold repair sees the shift paths with scan_en held at 0.
+export SDC_FILE      = $(MCI_ROOT)/constraints/mci_part_func.sdc
+
+# Synthesis mixes all three flavours; RVT comes first so taps, ties and
+# hold buffers stay in RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Setup at SS and hold at SS and FF; the SRAM has only its typical view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars SDF* and ICG*, which scan and clock gating need, and its
+# assignment comes after this file, so override it here. DFFHQx4 has no
+# scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The width holds four bank columns and two 14 um channels. The height sets
+# 54 % at placement: the synthesized cells (4,434 um2) become 5,180 um2 with
+# scan flops, port buffers and repair, and with 94 um2 of taps and the banks
+# (5,778 um2) they fill 10,959 of the 116.64 x 173.88 um core.
+export DIE_AREA  = 0 0 118.80 176.04
+export CORE_AREA = 1.08 1.08 117.72 174.96
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export POST_FLOORPLAN_TCL = $(MCI_COMMON)/scan_swap.tcl
+export MCI_SCAN_ENABLE    = scan_en
+
+# =============================================================================
+# Macros, taps and power grid
+# =============================================================================
+
+export MACRO_PLACEMENT_TCL = $(MCI_FLOW)/macros.tcl
+export MCI_BANKS_A         = u_cache_a.*
+export MCI_BANKS_B         = u_cache_b.*
+export MCI_BANK_CHANNEL    = 14
+
+# One micron of keep-out round every bank, rows included
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export TAPCELL_TCL = $(MCI_COMMON)/tapcell.tcl
+export PDN_TCL     = $(MCI_FLOW)/pdn.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# Signal pins on M5, the vertical layer that drops from the top's strip;
+# M6 is left to the supply pins
+export IO_PLACER_V          = M5
+export IO_PLACER_H          = M4
+export PRE_IO_PLACEMENT_TCL = $(MCI_FLOW)/pins.tcl
+
+# Chains are stitched by location once the first global placement is done
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCI_COMMON)/scan_stitch.tcl
+export MCI_SCAN_CHAINS               = clk_core:0 clk_core:1 clk_core:2 clk_core:3
+
+# Cells fill about 38 % of the rows outside the bank keep-outs; 0.60 draws
+# the datapath toward the pins and channels and leaves each bin room for
+# the clock tree and hold buffers
+export PLACE_DENSITY = 0.60
