@@ -269,9 +269,11 @@ module mci_apb_regs (
     if (!rst_n) begin
       apb_prdata  <= '0;
       apb_pslverr <= 1'b0;
-    end else if (respond) begin
-      apb_prdata  <= respond_data;
-      apb_pslverr <= respond_error;
+    end else begin
+      apb_pslverr <= respond && respond_error;
+      if (respond) begin
+        apb_prdata <= respond_data;
+      end
     end
   end
 

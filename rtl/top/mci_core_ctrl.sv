@@ -89,6 +89,12 @@ module mci_core_ctrl (
   // high, when the APB side holds them stable.
   assign access = req_sync && !core_ack;
 
+  // An APB reset clears the registers and drops the request on one clk_apb
+  // edge, so a copy taken near it may be partly cleared. The frame starts
+  // only if the request is still seen three cycles after the copy, which is
+  // longer than the synchronizer's delay.
+  logic [1:0] start_wait;
+
   always_comb begin
     case (core_index)
       INDEX_STATUS:      read_value = {29'd0, done_q, idle_q, busy_q};
@@ -108,6 +114,7 @@ module mci_core_ctrl (
       frame_start <= 1'b0;
       busy_q      <= 1'b0;
       done_q      <= 1'b0;
+      start_wait  <= 2'd0;
     end else begin
       frame_start <= 1'b0;
 
@@ -124,10 +131,17 @@ module mci_core_ctrl (
         core_ack <= 1'b0;
       end
 
-      if (access && core_start && !busy_q) begin
+      if (start_wait != 2'd0 && !req_sync) begin
+        start_wait <= 2'd0;
+      end else if (start_wait == 2'd1) begin
+        start_wait  <= 2'd0;
         frame_start <= 1'b1;
         busy_q      <= 1'b1;
         done_q      <= 1'b0;
+      end else if (start_wait != 2'd0) begin
+        start_wait <= start_wait - 2'd1;
+      end else if (access && core_start && !busy_q) begin
+        start_wait <= 2'd3;
       end else if (frame_done_q) begin
         busy_q <= 1'b0;
         done_q <= 1'b1;
