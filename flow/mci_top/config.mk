@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# config.mk  Top level flow settings, mci_top
+# -----------------------------------------------------------------------------
+
+MCI_ROOT          := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export MCI_FLOW   := $(MCI_ROOT)/flow/mci_top
+export MCI_COMMON := $(MCI_ROOT)/flow/common
+
+# =============================================================================
+# Design and libraries
+# =============================================================================
+
+export DESIGN_NAME     = mci_top
+export DESIGN_NICKNAME = mci_top
+export PLATFORM        = asap7
+
+export SDC_FILE = $(MCI_ROOT)/constraints/mci_top_func.sdc
+
+# Same flavours as the partitions; RVT first keeps taps, ties and hold
+# buffers in RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+# The partition's abstract and timing views come from its own layout
+MCI_PART_VIEWS ?= $(MCI_ROOT)/build/mci_top/part_views
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(MCI_PART_VIEWS)/mci_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Setup at SS and hold at SS and FF; the SRAM has only its typical view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(MCI_PART_VIEWS)/mci_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(MCI_PART_VIEWS)/mci_part_fast.lib
+
+# The platform bars SDF* and ICG*, which scan and clock gating need, and its
+# assignment comes after this file. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# A row of four partitions, the strip to the north and the fabric corridor
+# to the south; the height follows the partition's placed height
+export DIE_AREA  = 0 0 504 260.55
+export CORE_AREA = 2.16 2.16 501.84 258.39
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Functional flops become scan flops; reset synchronizers stay off the chains
+export POST_FLOORPLAN_TCL = $(MCI_FLOW)/floorplan.tcl
+export MCI_SCAN_ENABLE    = scan_en
+export MCI_SCAN_EXCLUDE   = u_rst_*
+
+# Pass-through stations are fenced at one and two thirds of the width
+export MCI_CORRIDOR_HEIGHT = 16.2
+export MCI_STATION_WIDTH   = 30
+
+# =============================================================================
+# Macros, taps and power grid
+# =============================================================================
+
+export MACRO_PLACEMENT_TCL  = $(MCI_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(MCI_FLOW)/blockages.tcl
+
+# Partition channels of 8 um, at most 12; the write buffers start 150 um
+# from the west core edge, so that they straddle the end of the west third
+export MCI_PART_CHANNEL  = 8
+export MCI_PART_GAP      = 4
+export MCI_STRIP_MIN     = 56
+export MCI_RAM_CHANNEL   = 22
+export MCI_NODE_BANKS    = *node_store*
+export MCI_WRITE_BANKS   = u_write*
+export MCI_WRITE_BANKS_X = 150
+
+# Rows keep 4 um from a macro's sides, which empties the partition channels
+# of rows; 22 um channels between facing SRAMs keep rows of 14 um, which
+# still get taps
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+
+export TAPCELL_TCL  = $(MCI_COMMON)/tapcell.tcl
+export PDN_TCL      = $(MCI_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MCI_FLOW)/eco_band.tcl
+
+# 377 free M6 tracks plus the straps among them
+export MCI_ECO_BAND_HEIGHT = 28
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# Horizontal pins share M4 and M6 so that the 290 pass-through pins fit the
+# corridor's height; north pins on M5
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+export PRE_IO_PLACEMENT_TCL = $(MCI_FLOW)/pins.tcl
+
+# Chains after the first global placement, spares after the second
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCI_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL         = $(MCI_FLOW)/spares.tcl
+export MCI_SCAN_CHAINS   = clk_core:16 clk_core:17 clk_apb:18 clk_fab:19
+export MCI_SCAN_MUX_CELL = AO21x1_ASAP7_75t_R
+export MCI_SYNC_FIRST    = *stage1*
+
+export MCI_SPARE_CELL     = BUFx6f_ASAP7_75t_R
+export MCI_SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+
+# The strip holds all of the top's own logic, about 40 % of its rows before
+# the clock tree and repair
+export PLACE_DENSITY = 0.70

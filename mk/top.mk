@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# top.mk  Top level picture and the flow in order
+# -----------------------------------------------------------------------------
+
+.PHONY: picture-mci_top flow-mci_top
+
+# Placed top as a PNG, from its DEF, in openroad without a display
+picture-mci_top: FORCE
+	@mkdir -p $(BUILD)/flowtop
+	QT_QPA_PLATFORM=offscreen \
+	MCI_PICTURE_DEF=$(call placed_def,mci_top) \
+	MCI_PICTURE_LEFS="$(call level_lefs,mci_top)" \
+	MCI_PICTURE=$(BUILD)/flowtop/mci_top_place.png \
+	MCI_PICTURE_RESOLUTION=0.25 \
+	openroad -no_init -exit flow/common/layout_picture.tcl > $(BUILD)/flowtop/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/flowtop/picture.log; exit 1)
+
+# Synthesis through placement, then the reports and the early sign-off. The
+# partition's views must be there first (placed-views-mci_part). Timing is
+# read after placement and again after the optional timing repair on it.
+flow-mci_top:
+	$(MAKE) synth-mci_top
+	$(MAKE) layout-mci_top
+	$(MAKE) layout-mci_top LAYOUT_STAGE=do-3_6_place_repair_timing
+	$(MAKE) export-mci_top
+	$(MAKE) timing-mci_top
+	$(MAKE) timing-mci_top TIMING_STAGE=3_6_place_repair_timing
+	$(MAKE) picture-mci_top
+	$(MAKE) test-scan-check-mci_top
+	$(MAKE) early-mci_top
