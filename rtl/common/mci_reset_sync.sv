@@ -23,6 +23,18 @@ module mci_reset_sync (
     end
   end
 
-  assign rst_n = scan_mode ? arst_n : stage2;
+  // The bypass is a kit cell so that synthesis adds no consensus term
+  // through which the raw reset would reach the registers in functional mode
+  logic functional_mode;
+
+  assign functional_mode = ~scan_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (arst_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule
