@@ -77,9 +77,9 @@ module mci_part (
   logic [15:0]           written_b;
   logic [1:0][7:0]       write_grant;
   logic [1:0][7:0]       write_pending;
-  logic [1:0][7:0]       write_entry;
+  logic [1:0][7:0][1:0]  write_entry;
   logic [1:0][7:0][6:0]  write_slot;
-  logic [1:0][7:0][63:0] entry_word;
+  logic [3:0][7:0][63:0] entry_word;
   logic                  force_write;
 
   mci_part_desc_buffer u_desc_buffer (
@@ -186,7 +186,7 @@ module mci_part (
   logic [1:0][7:0]           bank_enable;
   logic [1:0][7:0]           bank_write;
   logic [1:0][7:0][6:0]      bank_address;
-  logic [1:0][7:0]           bank_entry;
+  logic [1:0][7:0][1:0]      bank_entry;
   logic                      read_first;
   logic                      read_replay;
   logic                      read_complete;

@@ -7,8 +7,8 @@ module mci_part_cache (
   input  logic [7:0]            bank_enable,
   input  logic [7:0]            bank_write,
   input  logic [7:0][6:0]       bank_address,
-  input  logic [7:0]            bank_entry,
-  input  logic [1:0][7:0][63:0] entry_word,
+  input  logic [7:0][1:0]       bank_entry,
+  input  logic [3:0][7:0][63:0] entry_word,
   output logic [7:0][63:0]      bank_data
 );
 

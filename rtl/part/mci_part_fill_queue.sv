@@ -1,47 +1,55 @@
 // -----------------------------------------------------------------------------
-// mci_part_fill_queue.sv  Two-beat fill queue and written counts
+// mci_part_fill_queue.sv  Four-beat fill queue and written counts
 // -----------------------------------------------------------------------------
 
 module mci_part_fill_queue (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
-  input  logic                 fill_valid,
-  input  logic                 fill_ref,
-  input  logic [6:0]           fill_slot,
-  input  logic [511:0]         fill_data,
-  input  logic [1:0][7:0]      write_grant,
-  output logic [1:0][7:0]      write_pending,
-  output logic [1:0][7:0]      write_entry,
-  output logic [1:0][7:0][6:0] write_slot,
-  output logic [1:0][7:0][63:0] entry_word,
-  output logic                 force_write,
-  output logic [15:0]          written_a,
-  output logic [15:0]          written_b,
-  output logic                 fill_credit
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  fill_valid,
+  input  logic                  fill_ref,
+  input  logic [6:0]            fill_slot,
+  input  logic [511:0]          fill_data,
+  input  logic [1:0][7:0]       write_grant,
+  output logic [1:0][7:0]       write_pending,
+  output logic [1:0][7:0][1:0]  write_entry,
+  output logic [1:0][7:0][6:0]  write_slot,
+  output logic [3:0][7:0][63:0] entry_word,
+  output logic                  force_write,
+  output logic [15:0]           written_a,
+  output logic [15:0]           written_b,
+  output logic                  fill_credit
 );
 
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
 
-  logic [1:0]           entry_valid;
-  logic [1:0]           entry_ref;
-  logic [1:0][6:0]      entry_slot;
-  logic [1:0][7:0]      entry_pending;
-  logic                 older;
-  logic [1:0]           load;
-  logic [1:0]           done;
-  logic [1:0][7:0]      word_written;
+  logic [3:0]           entry_valid;
+  logic [3:0]           entry_ref;
+  logic [3:0][6:0]      entry_slot;
+  logic [3:0][7:0]      entry_pending;
+  logic [3:0][3:0]      older;
+  logic [3:0]           load;
+  logic [3:0]           done;
+  logic [3:0][7:0]      word_written;
   logic [511:0]         bank_order;
 
-  assign load[0] = fill_valid && !entry_valid[0];
-  assign load[1] = fill_valid && entry_valid[0];
+  // Lowest free entry
+  always_comb begin
+    load = 4'b0000;
+    for (int e = 3; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        load    = 4'b0000;
+        load[e] = fill_valid;
+      end
+    end
+  end
 
   // Word m of a beat goes to bank {y[0] ^ m[2], m[1:0]}, so odd rows swap halves
   assign bank_order = fill_slot[0] ? {fill_data[255:0], fill_data[511:256]} : fill_data;
 
-  for (genvar e = 0; e < 2; e++) begin : gen_entry
+  for (genvar e = 0; e < 4; e++) begin : gen_entry
     logic entry_clk;
 
     mci_clock_gate u_gate_entry (
@@ -78,17 +86,21 @@ module mci_part_fill_queue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 2'b00;
+      entry_valid <= 4'b0000;
     end else begin
       entry_valid <= load | (entry_valid & ~done);
     end
   end
 
+  // Entry i is older than entry j when older[i][j] is set
   always_ff @(posedge clk) begin
-    if (load[0]) begin
-      older <= entry_valid[1] && !done[1];
-    end else if (load[1]) begin
-      older <= !(entry_valid[0] && !done[0]);
+    for (int e = 0; e < 4; e++) begin
+      if (load[e]) begin
+        for (int j = 0; j < 4; j++) begin
+          older[e][j] <= 1'b0;
+          older[j][e] <= (j != e);
+        end
+      end
     end
   end
 
@@ -96,62 +108,100 @@ module mci_part_fill_queue (
   // Oldest pending word for each bank
   // ---------------------------------------------------------------------------
 
-  logic [1:0][1:0][7:0] hit;
+  logic [3:0][1:0][7:0] hit;
+  logic [3:0][1:0][7:0] pick;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < 8; b++) begin
-        hit[0][r][b]        = entry_valid[0] && entry_ref[0] == 1'(r) && entry_pending[0][b];
-        hit[1][r][b]        = entry_valid[1] && entry_ref[1] == 1'(r) && entry_pending[1][b];
-        write_pending[r][b] = hit[0][r][b] || hit[1][r][b];
-        write_entry[r][b]   = hit[1][r][b] && (!hit[0][r][b] || older);
-        write_slot[r][b]    = write_entry[r][b] ? entry_slot[1] : entry_slot[0];
+        for (int e = 0; e < 4; e++) begin
+          hit[e][r][b] = entry_valid[e] && entry_ref[e] == 1'(r) && entry_pending[e][b];
+        end
+        for (int e = 0; e < 4; e++) begin
+          pick[e][r][b] = hit[e][r][b];
+          for (int j = 0; j < 4; j++) begin
+            if (j != e && hit[j][r][b] && older[j][e]) begin
+              pick[e][r][b] = 1'b0;
+            end
+          end
+        end
+        write_pending[r][b] = |{hit[3][r][b], hit[2][r][b], hit[1][r][b], hit[0][r][b]};
+        write_entry[r][b]   = {pick[3][r][b] | pick[2][r][b], pick[3][r][b] | pick[1][r][b]};
+        write_slot[r][b]    = entry_slot[write_entry[r][b]];
       end
     end
   end
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < 4; e++) begin
       for (int b = 0; b < 8; b++) begin
-        word_written[e][b] = write_grant[entry_ref[e]][b] && write_entry[entry_ref[e]][b] == 1'(e);
+        word_written[e][b] = write_grant[entry_ref[e]][b] && pick[e][entry_ref[e]][b];
       end
     end
   end
 
-  // Reads stop for one cycle while both entries wait, which flushes the older
-  assign force_write = entry_valid[0] && entry_valid[1];
+  // Reads stop for one cycle while every entry waits, which flushes the oldest
+  assign force_write = &entry_valid;
 
   // ---------------------------------------------------------------------------
   // Written counts and credits
   // ---------------------------------------------------------------------------
 
-  logic [1:0] done_a;
-  logic [1:0] done_b;
-  logic [1:0] credits_owed;
-  logic [2:0] credits_due;
+  logic [3:0] done_a;
+  logic [3:0] done_b;
+  logic [2:0] done_a_count;
+  logic [2:0] done_b_count;
+  logic [3:0] owed;
+  logic [3:0] backlog;
+  logic       sent_ahead;
+  logic       send;
 
-  assign done_a = done & ~entry_ref;
-  assign done_b = done & entry_ref;
+  // Finished beats are registered before they are counted, because the age
+  // pick and the bank grants leave no room for the adds. The written counts
+  // trail by a cycle, which only delays a descriptor start.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_a <= 4'b0000;
+      done_b <= 4'b0000;
+    end else begin
+      done_a <= done & ~entry_ref;
+      done_b <= done & entry_ref;
+    end
+  end
+
+  always_comb begin
+    done_a_count = 3'd0;
+    done_b_count = 3'd0;
+    for (int e = 0; e < 4; e++) begin
+      done_a_count = done_a_count + 3'(done_a[e]);
+      done_b_count = done_b_count + 3'(done_b[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       written_a <= 16'd0;
       written_b <= 16'd0;
     end else begin
-      written_a <= written_a + 16'(done_a[0]) + 16'(done_a[1]);
-      written_b <= written_b + 16'(done_b[0]) + 16'(done_b[1]);
+      written_a <= written_a + 16'(done_a_count);
+      written_b <= written_b + 16'(done_b_count);
     end
   end
 
-  assign credits_due = 3'(credits_owed) + 3'(done[0]) + 3'(done[1]);
+  // A credit leaves in the cycle after its beat finishes. One sent ahead of
+  // the registered count is taken off again when the count arrives.
+  assign backlog = owed + 4'(done_a_count) + 4'(done_b_count) - 4'(sent_ahead);
+  assign send    = (backlog != 4'd0) || (|done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits_owed <= 2'd0;
-      fill_credit  <= 1'b0;
+      owed        <= 4'd0;
+      sent_ahead  <= 1'b0;
+      fill_credit <= 1'b0;
     end else begin
-      fill_credit  <= credits_due != 3'd0;
-      credits_owed <= 2'(credits_due - 3'(credits_due != 3'd0));
+      owed        <= backlog - 4'(backlog != 4'd0);
+      sent_ahead  <= (backlog == 4'd0) && (|done);
+      fill_credit <= send;
     end
   end
 

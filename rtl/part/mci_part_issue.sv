@@ -18,14 +18,14 @@ module mci_part_issue (
   input  logic                      result_credit,
   input  logic                      force_write,
   input  logic [1:0][7:0]           write_pending,
-  input  logic [1:0][7:0]           write_entry,
+  input  logic [1:0][7:0][1:0]      write_entry,
   input  logic [1:0][7:0][6:0]      write_slot,
   output logic                      pop,
   output logic [1:0][7:0]           write_grant,
   output logic [1:0][7:0]           bank_enable,
   output logic [1:0][7:0]           bank_write,
   output logic [1:0][7:0][6:0]      bank_address,
-  output logic [1:0][7:0]           bank_entry,
+  output logic [1:0][7:0][1:0]      bank_entry,
   output logic                      read_first,
   output logic                      read_replay,
   output logic                      read_complete,
@@ -54,7 +54,7 @@ module mci_part_issue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= 5'd16;
+      credits <= 5'd24;
     end else begin
       credits <= credits - 5'(issue_first) + 5'(result_credit);
     end

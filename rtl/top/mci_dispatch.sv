@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// mci_dispatch.sv  Descriptor links to the partitions
+// mci_dispatch.sv  Descriptor queues and links to the partitions
 // -----------------------------------------------------------------------------
 
 module mci_dispatch (
@@ -17,12 +17,15 @@ module mci_dispatch (
   input  logic [8:0]       descriptor_column,
   input  logic [8:0]       descriptor_row,
   output logic [3:0]       slot_free,
+  output logic [3:0]       slot_write_index,
 
-  input  logic [3:0]       fence_valid,
+  input  logic [3:0]       fence_a_valid,
   input  logic [3:0][15:0] fence_a,
+  input  logic [3:0]       fence_b_valid,
   input  logic [3:0][15:0] fence_b,
 
   output logic [3:0]       slot_read,
+  output logic [3:0]       slot_read_index,
   output logic [3:0][2:0]  slot_read_word,
   input  logic [3:0]       slot_read_grant,
   input  logic [3:0][63:0] bank_data,
@@ -46,8 +49,13 @@ module mci_dispatch (
   assign y_max = cfg_height - 13'd1;
 
   for (genvar p = 0; p < 4; p++) begin : g_link
-    logic        loaded;
-    logic        fenced;
+    logic [1:0]  loaded;
+    logic [1:0]  fenced_a;
+    logic [1:0]  fenced_b;
+    logic        write_slot;
+    logic        read_slot;
+    logic        fence_a_slot;
+    logic        fence_b_slot;
     logic        sending;
     logic [2:0]  word;
     logic        word_read;
@@ -56,44 +64,62 @@ module mci_dispatch (
     logic        credit_return;
     logic        start;
     logic        last_flit;
+    logic        push;
 
-    logic [7:0]  weight;
-    logic [3:0]  row_first;
-    logic [3:0]  row_last;
-    logic [8:0]  column;
-    logic [8:0]  row;
+    logic [7:0]  weight    [2];
+    logic [3:0]  row_first [2];
+    logic [3:0]  row_last  [2];
+    logic [8:0]  column    [2];
+    logic [8:0]  row       [2];
+    logic [15:0] count_a   [2];
+    logic [15:0] count_b   [2];
 
     logic        link_valid;
     logic [63:0] link_data;
     logic        record_valid;
 
-    assign slot_free[p]      = !loaded;
-    assign start             = loaded && fenced && !sending && (credit != 2'd0) && blk_ready[p];
-    assign slot_read[p]      = sending && (word != 3'd7);
-    assign slot_read_word[p] = word;
+    assign push                = descriptor_write && descriptor_part == p[1:0];
+    assign slot_free[p]        = !loaded[write_slot];
+    assign slot_write_index[p] = write_slot;
+    assign start               = loaded[read_slot] && fenced_a[read_slot] && fenced_b[read_slot]
+                                 && !sending && (credit != 2'd0) && blk_ready[p];
+    assign slot_read[p]        = sending && (word != 3'd7);
+    assign slot_read_index[p]  = read_slot;
+    assign slot_read_word[p]   = word;
 
     // Flit 7 holds no slot word and leaves after flit 6
     assign last_flit = sending && (word == 3'd7) && !word_read;
 
-    // Descriptor fields kept beside the slot
+    // Descriptor fields and fences kept beside each slot
     always_ff @(posedge clk) begin
-      if (descriptor_write && descriptor_part == p[1:0]) begin
-        weight    <= descriptor_weight;
-        row_first <= descriptor_row_first;
-        row_last  <= descriptor_row_last;
-        column    <= descriptor_column;
-        row       <= descriptor_row;
+      if (push) begin
+        weight[write_slot]    <= descriptor_weight;
+        row_first[write_slot] <= descriptor_row_first;
+        row_last[write_slot]  <= descriptor_row_last;
+        column[write_slot]    <= descriptor_column;
+        row[write_slot]       <= descriptor_row;
+      end
+      if (fence_a_valid[p]) begin
+        count_a[fence_a_slot] <= fence_a[p];
+      end
+      if (fence_b_valid[p]) begin
+        count_b[fence_b_slot] <= fence_b[p];
       end
       if (slot_read_grant[p]) begin
         word_read_index <= word;
       end
     end
 
-    // Slot and link state
+    // Slots, fences and link state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        loaded        <= 1'b0;
-        fenced        <= 1'b0;
+        loaded        <= 2'b00;
+        fenced_a      <= 2'b00;
+        fenced_b      <= 2'b00;
+        write_slot    <= 1'b0;
+        read_slot     <= 1'b0;
+        fence_a_slot  <= 1'b0;
+        fence_b_slot  <= 1'b0;
         sending       <= 1'b0;
         word          <= '0;
         word_read     <= 1'b0;
@@ -103,11 +129,17 @@ module mci_dispatch (
         credit_return <= part_disp_credit[p];
         word_read     <= slot_read_grant[p];
 
-        if (descriptor_write && descriptor_part == p[1:0]) begin
-          loaded <= 1'b1;
+        if (push) begin
+          loaded[write_slot] <= 1'b1;
+          write_slot         <= !write_slot;
         end
-        if (fence_valid[p]) begin
-          fenced <= 1'b1;
+        if (fence_a_valid[p]) begin
+          fenced_a[fence_a_slot] <= 1'b1;
+          fence_a_slot           <= !fence_a_slot;
+        end
+        if (fence_b_valid[p]) begin
+          fenced_b[fence_b_slot] <= 1'b1;
+          fence_b_slot           <= !fence_b_slot;
         end
 
         if (start) begin
@@ -116,9 +148,11 @@ module mci_dispatch (
         end else if (slot_read_grant[p]) begin
           word <= word + 3'd1;
         end else if (last_flit) begin
-          sending <= 1'b0;
-          loaded  <= 1'b0;
-          fenced  <= 1'b0;
+          sending             <= 1'b0;
+          loaded[read_slot]   <= 1'b0;
+          fenced_a[read_slot] <= 1'b0;
+          fenced_b[read_slot] <= 1'b0;
+          read_slot           <= !read_slot;
         end
 
         if (start && !credit_return) begin
@@ -129,8 +163,7 @@ module mci_dispatch (
       end
     end
 
-    // Link registers. The fence counts of the engine hold still until this
-    // slot is free, so they are read in place.
+    // Link registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         link_valid   <= 1'b0;
@@ -143,9 +176,10 @@ module mci_dispatch (
 
     always_ff @(posedge clk) begin
       if (last_flit) begin
-        link_data <= {18'd0, y_max, x_max, row_last, row_first, weight, fence_b[p][15:12]};
+        link_data <= {18'd0, y_max, x_max, row_last[read_slot], row_first[read_slot],
+                      weight[read_slot], count_b[read_slot][15:12]};
       end else if (word_read_index == 3'd6) begin
-        link_data <= {fence_b[p][11:0], fence_a[p], bank_data[p][35:0]};
+        link_data <= {count_b[read_slot][11:0], count_a[read_slot], bank_data[p][35:0]};
       end else begin
         link_data <= bank_data[p];
       end
@@ -154,10 +188,10 @@ module mci_dispatch (
     assign part_disp_valid[p]         = link_valid;
     assign part_disp_data[64*p +: 64] = link_data;
     assign blk_valid[p]               = record_valid;
-    assign blk_col[9*p +: 9]          = column;
-    assign blk_row[9*p +: 9]          = row;
-    assign blk_row_first[4*p +: 4]    = row_first;
-    assign blk_row_last[4*p +: 4]     = row_last;
+    assign blk_col[9*p +: 9]          = column[read_slot];
+    assign blk_row[9*p +: 9]          = row[read_slot];
+    assign blk_row_first[4*p +: 4]    = row_first[read_slot];
+    assign blk_row_last[4*p +: 4]     = row_last[read_slot];
   end
 
 endmodule

@@ -15,9 +15,9 @@ module mci_fill_dist (
   input  logic [1:0]       fill_rresp,
 
   input  logic [7:0]       run_push,
-  input  logic [3:0][8:0]  run_column,
-  input  logic [3:0][12:0] run_row,
-  input  logic [3:0][4:0]  run_length,
+  input  logic [7:0][8:0]  run_column,
+  input  logic [7:0][12:0] run_row,
+  input  logic [7:0][4:0]  run_length,
   output logic [7:0]       list_room,
 
   output logic [3:0]       part_fill_valid,
@@ -89,7 +89,7 @@ module mci_fill_dist (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (run_push[s]),
-      .push_data ({run_column[s/2][1:0], run_row[s/2][4:0], run_length[s/2]}),
+      .push_data ({run_column[s][1:0], run_row[s][4:0], run_length[s]}),
       .pop       (list_pop),
       .head      (list_head[s]),
       .count     (list_count[s])
@@ -124,7 +124,7 @@ module mci_fill_dist (
   logic         forward;
   logic         capture_parked;
 
-  logic [1:0]   credit [4];
+  logic [2:0]   credit [4];
   logic [3:0]   credit_return;
   logic [3:0]   credit_available;
 
@@ -215,19 +215,21 @@ module mci_fill_dist (
     end
   end
 
+  // A returning credit is spent in the cycle it arrives, which takes a cycle
+  // off the loop through the partition's four-beat queue.
   for (genvar p = 0; p < 4; p++) begin : g_credit
     logic spend;
 
     assign spend               = forward && (head_id[2:1] == p[1:0]);
-    assign credit_available[p] = (credit[p] != 2'd0);
+    assign credit_available[p] = (credit[p] != 3'd0) || credit_return[p];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[p] <= 2'd2;
+        credit[p] <= 3'd4;
       end else if (spend && !credit_return[p]) begin
-        credit[p] <= credit[p] - 2'd1;
+        credit[p] <= credit[p] - 3'd1;
       end else if (credit_return[p] && !spend) begin
-        credit[p] <= credit[p] + 2'd1;
+        credit[p] <= credit[p] + 3'd1;
       end
     end
   end

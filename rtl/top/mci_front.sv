@@ -83,7 +83,10 @@ module mci_front (
   logic [2:0]       slot_write_word;
   logic [63:0]      slot_write_data;
   logic             slot_write_grant;
+  logic [3:0]       slot_free;
+  logic [3:0]       slot_write_index;
   logic [3:0]       slot_read;
+  logic [3:0]       slot_read_index;
   logic [3:0][2:0]  slot_read_word;
   logic [3:0]       slot_read_grant;
   logic [3:0][63:0] bank_data;
@@ -127,10 +130,12 @@ module mci_front (
     .node11           (node11),
     .slot_write       (slot_write),
     .slot_write_bank  (emit_part),
+    .slot_write_index (slot_write_index[emit_part]),
     .slot_write_word  (slot_write_word),
     .slot_write_data  (slot_write_data),
     .slot_write_grant (slot_write_grant),
     .slot_read        (slot_read),
+    .slot_read_index  (slot_read_index),
     .slot_read_word   (slot_read_word),
     .slot_read_grant  (slot_read_grant),
     .bank_data        (bank_data)
@@ -197,23 +202,24 @@ module mci_front (
   );
 
   // ---------------------------------------------------------------------------
-  // Tile prefetch, one engine per partition
+  // Tile prefetch, one engine per stream {partition, reference}
   // ---------------------------------------------------------------------------
 
   logic [3:0]        done_q;
-  logic [3:0]        engine_idle;
-  logic [3:0]        run_valid;
-  logic [3:0]        run_ref;
-  logic [3:0][8:0]   run_column;
-  logic [3:0][12:0]  run_row;
-  logic [3:0][4:0]   run_length;
+  logic [7:0]        run_valid;
+  logic [7:0][8:0]   run_column;
+  logic [7:0][12:0]  run_row;
+  logic [7:0][4:0]   run_length;
+  logic [7:0]        run_urgent;
   logic [7:0]        run_push;
   logic [7:0]        request_room;
   logic [7:0]        list_room;
-  logic [3:0]        fence_valid;
+  logic [7:0]        fence_valid;
+  logic [7:0][15:0]  fence;
+  logic [3:0]        fence_a_valid;
+  logic [3:0]        fence_b_valid;
   logic [3:0][15:0]  fence_a;
   logic [3:0][15:0]  fence_b;
-  logic [3:0]        slot_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,42 +229,50 @@ module mci_front (
     end
   end
 
-  assign emit_ready = slot_free & engine_idle;
+  assign emit_ready = slot_free;
 
-  for (genvar p = 0; p < 4; p++) begin : g_prefetch
-    logic [1:0] run_ready;
+  for (genvar s = 0; s < 8; s++) begin : g_prefetch
+    localparam int P = s / 2;
 
-    assign run_ready[0] = request_room[2*p] & list_room[2*p];
-    assign run_ready[1] = request_room[2*p+1] & list_room[2*p+1];
+    logic        start;
+    logic [8:0]  column_lo;
+    logic [8:0]  column_hi;
+    logic [12:0] row_lo;
+    logic [12:0] row_hi;
 
-    assign run_push[2*p]   = run_valid[p] & ~run_ref[p] & run_ready[0];
-    assign run_push[2*p+1] = run_valid[p] & run_ref[p] & run_ready[1];
+    assign start       = emit_valid && emit_part == 2'(P);
+    assign column_lo   = (s % 2 == 0) ? emit_a_column_lo : emit_b_column_lo;
+    assign column_hi   = (s % 2 == 0) ? emit_a_column_hi : emit_b_column_hi;
+    assign row_lo      = (s % 2 == 0) ? emit_a_row_lo : emit_b_row_lo;
+    assign row_hi      = (s % 2 == 0) ? emit_a_row_hi : emit_b_row_hi;
+    assign run_push[s] = run_valid[s] & request_room[s] & list_room[s];
 
     mci_prefetch u_prefetch (
       .clk         (clk),
       .rst_n       (rst_n),
       .frame_start (frame_start),
-      .start       (emit_valid && emit_part == p[1:0]),
-      .a_column_lo (emit_a_column_lo),
-      .a_column_hi (emit_a_column_hi),
-      .a_row_lo    (emit_a_row_lo),
-      .a_row_hi    (emit_a_row_hi),
-      .b_column_lo (emit_b_column_lo),
-      .b_column_hi (emit_b_column_hi),
-      .b_row_lo    (emit_b_row_lo),
-      .b_row_hi    (emit_b_row_hi),
-      .idle        (engine_idle[p]),
-      .done        (done_q[p]),
-      .run_valid   (run_valid[p]),
-      .run_ref     (run_ref[p]),
-      .run_column  (run_column[p]),
-      .run_row     (run_row[p]),
-      .run_length  (run_length[p]),
-      .run_ready   (run_ready),
-      .fence_valid (fence_valid[p]),
-      .fence_a     (fence_a[p]),
-      .fence_b     (fence_b[p])
+      .start       (start),
+      .column_lo   (column_lo),
+      .column_hi   (column_hi),
+      .row_lo      (row_lo),
+      .row_hi      (row_hi),
+      .done        (done_q[P]),
+      .run_valid   (run_valid[s]),
+      .run_column  (run_column[s]),
+      .run_row     (run_row[s]),
+      .run_length  (run_length[s]),
+      .run_urgent  (run_urgent[s]),
+      .run_ready   (request_room[s] & list_room[s]),
+      .fence_valid (fence_valid[s]),
+      .fence       (fence[s])
     );
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_fence
+    assign fence_a_valid[p] = fence_valid[2*p];
+    assign fence_b_valid[p] = fence_valid[2*p+1];
+    assign fence_a[p]       = fence[2*p];
+    assign fence_b[p]       = fence[2*p+1];
   end
 
   // ---------------------------------------------------------------------------
@@ -282,6 +296,7 @@ module mci_front (
     .run_column        (run_column),
     .run_row           (run_row),
     .run_length        (run_length),
+    .run_urgent        (run_urgent),
     .run_room          (request_room),
     .fill_arvalid      (fill_arvalid),
     .fill_arready      (fill_arready),
@@ -332,10 +347,13 @@ module mci_front (
     .descriptor_column    (emit_column),
     .descriptor_row       (emit_row),
     .slot_free            (slot_free),
-    .fence_valid          (fence_valid),
+    .slot_write_index     (slot_write_index),
+    .fence_a_valid        (fence_a_valid),
     .fence_a              (fence_a),
+    .fence_b_valid        (fence_b_valid),
     .fence_b              (fence_b),
     .slot_read            (slot_read),
+    .slot_read_index      (slot_read_index),
     .slot_read_word       (slot_read_word),
     .slot_read_grant      (slot_read_grant),
     .bank_data            (bank_data),

@@ -14,11 +14,12 @@ module mci_line_request (
   input  logic [25:0]     ref_b_line_base,
   input  logic [17:0]     ref_b_line_stride,
 
-  input  logic [7:0]      run_push,
-  input  logic [3:0][8:0] run_column,
-  input  logic [3:0][12:0] run_row,
-  input  logic [3:0][4:0] run_length,
-  output logic [7:0]      run_room,
+  input  logic [7:0]       run_push,
+  input  logic [7:0][8:0]  run_column,
+  input  logic [7:0][12:0] run_row,
+  input  logic [7:0][4:0]  run_length,
+  input  logic [7:0]       run_urgent,
+  output logic [7:0]       run_room,
 
   output logic            fill_arvalid,
   input  logic            fill_arready,
@@ -62,9 +63,9 @@ module mci_line_request (
 
     always_ff @(posedge clk) begin
       if (run_push[s]) begin
-        line_column[s] <= run_column[s/2];
-        line_row[s]    <= run_row[s/2];
-        line_left[s]   <= run_length[s/2];
+        line_column[s] <= run_column[s];
+        line_row[s]    <= run_row[s];
+        line_left[s]   <= run_length[s];
       end else if (picked) begin
         line_row[s]  <= line_row[s] + 13'd1;
         line_left[s] <= line_left[s] - 5'd1;
@@ -73,14 +74,20 @@ module mci_line_request (
   end
 
   // ---------------------------------------------------------------------------
-  // Round-robin pick
+  // Round-robin pick, urgent streams first
   // ---------------------------------------------------------------------------
+
+  // Urgency comes live from the engine. Its descriptor is never older than
+  // the one whose run waits here, so a run is at most rated too low.
+  logic [7:0] candidates;
+
+  assign candidates = (|(line_valid & run_urgent)) ? (line_valid & run_urgent) : line_valid;
 
   always_comb begin
     pick_valid  = 1'b0;
     pick_stream = last_stream;
     for (int k = 1; k <= 8; k++) begin
-      if (!pick_valid && line_valid[3'(last_stream + 3'(k))] && pick_allowed) begin
+      if (!pick_valid && candidates[3'(last_stream + 3'(k))] && pick_allowed) begin
         pick_valid  = 1'b1;
         pick_stream = 3'(last_stream + 3'(k));
       end

@@ -21,19 +21,26 @@ module mci_node_store (
 
   input  logic        slot_write,
   input  logic [1:0]  slot_write_bank,
+  input  logic        slot_write_index,
   input  logic [2:0]  slot_write_word,
   input  logic [63:0] slot_write_data,
   output logic        slot_write_grant,
 
   input  logic [3:0]  slot_read,
+  input  logic [3:0]  slot_read_index,
   input  logic [3:0][2:0] slot_read_word,
   output logic [3:0]  slot_read_grant,
   output logic [3:0][63:0] bank_data
 );
 
-  // The descriptor slot of partition p is words 248 to 254 of bank p. A node
-  // row uses at most 241 words of a bank.
-  localparam logic [4:0] SLOT_BASE = 5'd31;
+  // The two descriptor slots of partition p are words 248 to 254 and 241 to
+  // 247 of bank p. A node row uses at most 241 words of a bank.
+  localparam logic [7:0] SLOT0_BASE = 8'd248;
+  localparam logic [7:0] SLOT1_BASE = 8'd241;
+
+  logic [7:0] slot_write_addr;
+
+  assign slot_write_addr = (slot_write_index ? SLOT1_BASE : SLOT0_BASE) + {5'd0, slot_write_word};
 
   logic [7:0] even_addr;
   logic [7:0] odd_addr;
@@ -56,6 +63,9 @@ module mci_node_store (
     logic        bank_write;
     logic [7:0]  bank_addr;
     logic [63:0] bank_wdata;
+    logic [7:0]  slot_read_addr;
+
+    assign slot_read_addr = (slot_read_index[b] ? SLOT1_BASE : SLOT0_BASE) + {5'd0, slot_read_word[b]};
 
     assign node_write         = write && (write_bank == b[1:0]);
     assign descriptor_write   = slot_write && (slot_write_bank == b[1:0]) && !node_write;
@@ -67,9 +77,9 @@ module mci_node_store (
       if (node_write) begin
         bank_addr = write_addr;
       end else if (descriptor_write) begin
-        bank_addr = {SLOT_BASE, slot_write_word};
+        bank_addr = slot_write_addr;
       end else if (descriptor_read) begin
-        bank_addr = {SLOT_BASE, slot_read_word[b]};
+        bank_addr = slot_read_addr;
       end else begin
         bank_addr = (b % 2 == 0) ? even_addr : odd_addr;
       end

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// mci_prefetch.sv  Tile window state and line runs, one partition
+// mci_prefetch.sv  Tile window state and line runs, one stream
 // -----------------------------------------------------------------------------
 
 module mci_prefetch (
@@ -8,28 +8,22 @@ module mci_prefetch (
   input  logic        frame_start,
 
   input  logic        start,
-  input  logic [8:0]  a_column_lo,
-  input  logic [8:0]  a_column_hi,
-  input  logic [12:0] a_row_lo,
-  input  logic [12:0] a_row_hi,
-  input  logic [8:0]  b_column_lo,
-  input  logic [8:0]  b_column_hi,
-  input  logic [12:0] b_row_lo,
-  input  logic [12:0] b_row_hi,
-  output logic        idle,
+  input  logic [8:0]  column_lo,
+  input  logic [8:0]  column_hi,
+  input  logic [12:0] row_lo,
+  input  logic [12:0] row_hi,
 
   input  logic        done,
 
   output logic        run_valid,
-  output logic        run_ref,
   output logic [8:0]  run_column,
   output logic [12:0] run_row,
   output logic [4:0]  run_length,
-  input  logic [1:0]  run_ready,
+  output logic        run_urgent,
+  input  logic        run_ready,
 
   output logic        fence_valid,
-  output logic [15:0] fence_a,
-  output logic [15:0] fence_b
+  output logic [15:0] fence
 );
 
   typedef enum logic [2:0] {
@@ -45,28 +39,53 @@ module mci_prefetch (
 
   state_t      state;
 
-  // Window entries, index {reference, line column mod 4}
-  logic        entry_valid   [8];
-  logic [6:0]  entry_tag     [8];
-  logic [12:0] entry_lo      [8];
-  logic [4:0]  entry_span    [8];
-  logic [7:0]  entry_reader  [8];
-  logic        entry_pending [8];
+  // ---------------------------------------------------------------------------
+  // Boxes waiting for the engine
+  // ---------------------------------------------------------------------------
+
+  // The dispatch holds two descriptors of a partition, and a box stays here
+  // no longer than its descriptor stays there, so the two entries never
+  // overflow.
+  logic        box_pop;
+  logic [43:0] box_head;
+  logic [1:0]  box_count;
+
+  mci_fifo #(
+    .WIDTH (44),
+    .DEPTH (2)
+  ) u_boxes (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (start),
+    .push_data ({column_lo, column_hi, row_lo, row_hi}),
+    .pop       (box_pop),
+    .head      (box_head),
+    .count     (box_count)
+  );
+
+  assign box_pop = (state == E_IDLE) && (box_count != 2'd0);
+
+  // ---------------------------------------------------------------------------
+  // Window entries, index line column mod 4
+  // ---------------------------------------------------------------------------
+
+  logic        entry_valid   [4];
+  logic [6:0]  entry_tag     [4];
+  logic [12:0] entry_lo      [4];
+  logic [4:0]  entry_span    [4];
+  logic [7:0]  entry_reader  [4];
+  logic        entry_pending [4];
 
   logic [7:0]  sequence_number;
   logic [7:0]  completed;
-  logic [15:0] requested [2];
+  logic [15:0] requested;
 
-  logic [8:0]  box_column_lo [2];
-  logic [8:0]  box_column_hi [2];
-  logic [12:0] box_row_lo    [2];
-  logic [12:0] box_row_hi    [2];
+  logic [8:0]  box_column_hi;
+  logic [12:0] box_row_lo;
+  logic [12:0] box_row_hi;
 
-  logic        current_ref;
   logic [8:0]  current_column;
-  logic [2:0]  index;
-  logic [12:0] row_lo;
-  logic [12:0] row_hi;
+  logic [1:0]  index;
 
   logic [12:0] entry_hi;
   logic [12:0] hull_span;
@@ -78,14 +97,16 @@ module mci_prefetch (
   logic [12:0] old_lo;
   logic [12:0] old_hi;
   logic        keep;
+  logic        busy;
 
-  assign idle      = (state == E_IDLE);
-  assign index     = {current_ref, current_column[1:0]};
-  assign row_lo    = box_row_lo[current_ref];
-  assign row_hi    = box_row_hi[current_ref];
+  assign index     = current_column[1:0];
   assign entry_hi  = entry_lo[index] + {8'd0, entry_span[index]};
   assign hull_span = hull_hi - hull_lo;
   assign keep      = hit && (hull_span < 13'd32);
+
+  // An entry is still read until its last reader has returned res_last.
+  // The compare is repeated here so that a release is seen a cycle sooner.
+  assign busy = entry_pending[index] && (entry_reader[index] != completed);
 
   // Completions
   always_ff @(posedge clk) begin
@@ -96,21 +117,27 @@ module mci_prefetch (
     end
   end
 
+  // Lines of the descriptor that runs next, or the one after, go first
+  assign run_urgent = (8'(sequence_number - completed) <= 8'd2);
+
+  // ---------------------------------------------------------------------------
   // Line runs
+  // ---------------------------------------------------------------------------
+
   always_comb begin
     run_valid  = 1'b0;
     run_column = current_column;
-    run_row    = row_lo;
-    run_length = 5'(row_hi - row_lo);
+    run_row    = box_row_lo;
+    run_length = 5'(box_row_hi - box_row_lo);
     case (state)
       E_RUN_LOW: begin
         run_valid  = 1'b1;
-        run_length = 5'(old_lo - row_lo - 13'd1);
+        run_length = 5'(old_lo - box_row_lo - 13'd1);
       end
       E_RUN_HIGH: begin
         run_valid  = 1'b1;
         run_row    = old_hi + 13'd1;
-        run_length = 5'(row_hi - old_hi - 13'd1);
+        run_length = 5'(box_row_hi - old_hi - 13'd1);
       end
       E_RUN_BOX: begin
         run_valid = 1'b1;
@@ -120,31 +147,29 @@ module mci_prefetch (
     endcase
   end
 
-  assign run_ref = current_ref;
-
   logic run_taken;
 
-  assign run_taken = run_valid && run_ready[current_ref];
+  assign run_taken = run_valid && run_ready;
 
+  // ---------------------------------------------------------------------------
   // Sequencer
+  // ---------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= E_IDLE;
       sequence_number <= '0;
-      requested[0]    <= '0;
-      requested[1]    <= '0;
+      requested       <= '0;
       fence_valid     <= 1'b0;
-      current_ref     <= 1'b0;
       current_column  <= '0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < 4; e++) begin
         entry_valid[e]   <= 1'b0;
         entry_pending[e] <= 1'b0;
       end
     end else begin
       fence_valid <= 1'b0;
 
-      // A reader is done when the completion count reaches it
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < 4; e++) begin
         if (entry_pending[e] && entry_reader[e] == completed) begin
           entry_pending[e] <= 1'b0;
         end
@@ -154,15 +179,14 @@ module mci_prefetch (
       end
 
       if (run_taken) begin
-        requested[current_ref] <= requested[current_ref] + 16'(run_length) + 16'd1;
+        requested <= requested + 16'(run_length) + 16'd1;
       end
 
       case (state)
         E_IDLE: begin
-          if (start) begin
+          if (box_pop) begin
             sequence_number <= sequence_number + 1'b1;
-            current_ref     <= 1'b0;
-            current_column  <= a_column_lo;
+            current_column  <= box_head[43:35];
             state           <= E_LOOK;
           end
         end
@@ -181,7 +205,7 @@ module mci_prefetch (
             end else begin
               state <= E_NEXT;
             end
-          end else if (!entry_pending[index]) begin
+          end else if (!busy) begin
             entry_valid[index]   <= 1'b1;
             entry_pending[index] <= 1'b1;
             state                <= E_RUN_BOX;
@@ -207,12 +231,8 @@ module mci_prefetch (
         end
 
         E_NEXT: begin
-          if (current_column != box_column_hi[current_ref]) begin
+          if (current_column != box_column_hi) begin
             current_column <= current_column + 1'b1;
-            state          <= E_LOOK;
-          end else if (!current_ref) begin
-            current_ref    <= 1'b1;
-            current_column <= box_column_lo[1];
             state          <= E_LOOK;
           end else begin
             state <= E_FENCE;
@@ -238,26 +258,21 @@ module mci_prefetch (
         entry_lo[index]     <= hull_lo;
         entry_span[index]   <= hull_span[4:0];
         entry_reader[index] <= sequence_number;
-      end else if (!entry_pending[index]) begin
+      end else if (!busy) begin
         entry_tag[index]    <= current_column[8:2];
-        entry_lo[index]     <= row_lo;
-        entry_span[index]   <= 5'(row_hi - row_lo);
+        entry_lo[index]     <= box_row_lo;
+        entry_span[index]   <= 5'(box_row_hi - box_row_lo);
         entry_reader[index] <= sequence_number;
       end
     end
   end
 
-  // Descriptor boxes
+  // Descriptor box
   always_ff @(posedge clk) begin
-    if (state == E_IDLE && start) begin
-      box_column_lo[0] <= a_column_lo;
-      box_column_hi[0] <= a_column_hi;
-      box_row_lo[0]    <= a_row_lo;
-      box_row_hi[0]    <= a_row_hi;
-      box_column_lo[1] <= b_column_lo;
-      box_column_hi[1] <= b_column_hi;
-      box_row_lo[1]    <= b_row_lo;
-      box_row_hi[1]    <= b_row_hi;
+    if (box_pop) begin
+      box_column_hi <= box_head[34:26];
+      box_row_lo    <= box_head[25:13];
+      box_row_hi    <= box_head[12:0];
     end
   end
 
@@ -265,16 +280,15 @@ module mci_prefetch (
   always_ff @(posedge clk) begin
     if (state == E_LOOK) begin
       hit         <= entry_valid[index] && (entry_tag[index] == current_column[8:2]);
-      extend_low  <= row_lo < entry_lo[index];
-      extend_high <= row_hi > entry_hi;
-      hull_lo     <= (row_lo < entry_lo[index]) ? row_lo : entry_lo[index];
-      hull_hi     <= (row_hi > entry_hi) ? row_hi : entry_hi;
+      extend_low  <= box_row_lo < entry_lo[index];
+      extend_high <= box_row_hi > entry_hi;
+      hull_lo     <= (box_row_lo < entry_lo[index]) ? box_row_lo : entry_lo[index];
+      hull_hi     <= (box_row_hi > entry_hi) ? box_row_hi : entry_hi;
       old_lo      <= entry_lo[index];
       old_hi      <= entry_hi;
     end
   end
 
-  assign fence_a = requested[0];
-  assign fence_b = requested[1];
+  assign fence = requested;
 
 endmodule

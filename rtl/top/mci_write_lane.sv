@@ -53,11 +53,11 @@ module mci_write_lane (
   logic [63:0]  res_data_q;
   logic         res_last_q;
 
-  logic [15:0]  pair_clk;
-  logic [15:0]  pair_enable;
-  logic [1023:0] pair_q;
-  logic [3:0]   pair_write_index;
-  logic [1:0]   beat_index;
+  logic [23:0]  pair_clk;
+  logic [23:0]  pair_enable;
+  logic [1535:0] pair_q;
+  logic [4:0]   pair_write_index;
+  logic [2:0]   beat_index;
   logic         beat_pop;
   logic [4:0]   pair_count;
   logic [4:0]   pair_count_in;
@@ -115,8 +115,8 @@ module mci_write_lane (
   // ---------------------------------------------------------------------------
 
   // Rows are whole multiples of 8 pairs, so a beat always starts at an entry
-  // that is a multiple of 4 and the read side is a 4-to-1 select.
-  for (genvar entry = 0; entry < 16; entry++) begin : g_pair
+  // that is a multiple of 4 and the read side is a 6-to-1 select.
+  for (genvar entry = 0; entry < 24; entry++) begin : g_pair
     assign pair_enable[entry] = res_valid_q && pair_write_index == entry;
 
     mci_clock_gate u_gate (
@@ -149,16 +149,16 @@ module mci_write_lane (
       pair_count       <= '0;
     end else begin
       if (res_valid_q) begin
-        pair_write_index <= pair_write_index + 4'd1;
+        pair_write_index <= (pair_write_index == 5'd23) ? 5'd0 : pair_write_index + 5'd1;
       end
       if (beat_pop) begin
-        beat_index <= beat_index + 2'd1;
+        beat_index <= (beat_index == 3'd5) ? 3'd0 : beat_index + 3'd1;
       end
       pair_count <= beat_pop ? pair_count_in - 5'd4 : pair_count_in;
     end
   end
 
-  assign row_pressure = pair_count >= 5'd12;
+  assign row_pressure = pair_count >= 5'd20;
 
   // Credit return, one pulse a cycle for each pair taken out
   assign credit_send = credit_pending != 5'd0 || beat_pop;
