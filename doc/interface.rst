@@ -278,7 +278,7 @@ partition input goes into a flop. All are in ``clk_core``.
 
 A fill beat carries one line of 16 texels, columns 16c to 16c + 15 of one
 row y of one reference. Its line slot is {c[1:0], y[4:0]}. The partition
-holds a queue of two beats. The top starts with two fill credits for each
+holds a queue of four beats. The top starts with four fill credits for each
 partition, spends one for each beat sent and gets one back for each
 ``fill_credit`` pulse, which the partition sends when every word of a beat
 is in its bank. The top never sends a beat without a credit.
@@ -329,7 +329,7 @@ per 1/16 of the cell, so the position sum of section 9.3 needs no divider.
 Each result flit carries two adjacent output pixels of one row, left pixel
 in bits 31:0. Pairs leave in raster order of the descriptor's rows,
 8 pairs a row, and ``res_last`` marks the last pair of the descriptor. The
-partition holds 16 result credits after reset, reserves one for each pair
+partition holds 24 result credits after reset, reserves one for each pair
 before the pair issues its bank reads, and gets one back for each
 ``res_credit`` pulse, which the top sends when it takes a pair out of that
 partition's result FIFO.
@@ -450,8 +450,8 @@ Each row below names a place where two requests can meet, and its outcome.
                                                while B's other requests issue with A
    fill word and read on one bank, queue not   the read goes; the word waits for a cycle with no
    full                                        read on its bank
-   fill word and read on one bank, queue full  the oldest queued beat writes all its remaining
-                                               words; the pair at the decision stage issues no
+   fill word and read on one bank, all four    the oldest queued beat writes all its remaining
+   queue entries waiting                       words; the pair at the decision stage issues no
                                                read in that cycle and issues in the next
    fill of a slot that a started descriptor    never happens: the top holds the fill until the
    reads                                       descriptor has returned ``res_last`` (5.4)
@@ -551,10 +551,14 @@ column that is a multiple of 16, and it always fills the slot
 10.1 Boxes
 ----------
 
-The box of a cell in a reference is x from floor(min N.x / 64) to
-floor(max N.x / 64) + 1 and y likewise, over its four warped nodes, each
-end then clamped to the frame. It holds every footprint texel of every
-pixel of the cell. The box of a one-row band v is formed the same way from
+The box of a cell in a reference is x from floor(min Q.x / 1024) to
+floor(max Q.x / 1024) + 1 and y likewise, over the positions Q (section
+9.3) of its four corner pixels, (0, 0), (15, 0), (0, 15) and (15, 15),
+which are 16 N00, N00 + 15 N10, N00 + 15 N01 and N00 + 15 N11. Each end is
+then clamped to the frame. The map is linear on each triangle and these
+pixels span both triangles' pixel sets, so the box holds every footprint
+texel of every pixel of the cell. A pure translation gives a box of 17 x 17
+texels, which always spans two line columns. The box of a one-row band v is formed the same way from
 the positions Q of pixels u = 0, max(v - 1, 0) (lower triangle), v and 15
 (upper triangle) of that row, in 1/1024 pixel.
 
