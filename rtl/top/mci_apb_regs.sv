@@ -101,7 +101,9 @@ module mci_apb_regs (
   // ---------------------------------------------------------------------------
 
   assign word         = apb_paddr[11:2];
-  assign setup_phase  = apb_psel && !apb_penable && state == ACCESS_IDLE;
+  // An access is decoded in its setup phase, or in its access phase when
+  // the register logic left reset only then
+  assign setup_phase  = apb_psel && !apb_pready && state == ACCESS_IDLE && rst_n;
   assign is_counter   = word >= INDEX_CLAMP_COUNT && word <= INDEX_FRAME_COUNT;
   assign is_mapped    = word <= INDEX_FRAME_COUNT;
   assign is_core_read = !apb_pwrite && (word == INDEX_STATUS || is_counter);
@@ -263,7 +265,8 @@ module mci_apb_regs (
   // Response registers
   // ---------------------------------------------------------------------------
 
-  assign ready_next = respond;
+  // No access completes while the register logic is still in reset
+  assign ready_next = respond && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -465,8 +465,8 @@ module mci_write_path (
   assign aw_load_now  = direct_start || buffered_first;
   assign w_load_now   = direct_start || buffered_first || second_go
                         || (direct_second && load_w);
-  assign awvalid_next = aw_load_now || (wr_awvalid && !wr_awready);
-  assign wvalid_next  = w_load_now || (wr_wvalid && !wr_wready);
+  assign awvalid_next = rst_n && (aw_load_now || (wr_awvalid && !wr_awready));
+  assign wvalid_next  = rst_n && (w_load_now || (wr_wvalid && !wr_wready));
   assign w_last_next  = second_go || direct_second;
 
   always_ff @(posedge clk) begin
@@ -551,7 +551,7 @@ module mci_write_path (
     .arst_n  (arst_n),
     .scan_en (scan_en),
     .scan_in (1'b0),
-    .d       (1'b1),
+    .d       (rst_n),
     .q       (wr_bready)
   );
 
