@@ -149,14 +149,14 @@ def bands_mesh(width, height, rng):
             mesh.set(i, j, conf=rng.randint(192, 255))
 
     # Fit limits, inside and outside
-    mesh.set(1, 1, vb=(247, 0))
-    mesh.set(3, 1, vb=(248, 0))
-    mesh.set(5, 1, vf=(-128, 0))
-    mesh.set(7, 1, vf=(-129, 0))
-    mesh.set(9, 1, vb=(0, 55))
-    mesh.set(11, 1, vb=(0, 56))
-    mesh.set(13, 1, vf=(0, -48))
-    mesh.set(15, 1, vf=(0, -49))
+    mesh.set(1, 1, vb=(273, 0))
+    mesh.set(3, 1, vb=(274, 0))
+    mesh.set(5, 1, vf=(-136, 0))
+    mesh.set(7, 1, vf=(-137, 0))
+    mesh.set(9, 1, vb=(0, 68))
+    mesh.set(11, 1, vb=(0, 69))
+    mesh.set(13, 1, vf=(0, -59))
+    mesh.set(15, 1, vf=(0, -60))
 
     # Band limits exceeded
     bottom = mesh.rows - 1

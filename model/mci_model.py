@@ -159,7 +159,10 @@ def span_box(points, shift, width, height):
 
 
 def cell_box(corners, width, height):
-    return span_box(corners, 6, width, height)
+    # Corner pixels (0, 0), (15, 0), (0, 15) and (15, 15), which are 16 N00
+    # and N00 + 15 N for the other three nodes
+    points = [pixel_position(corners, u, v) for u, v in ((0, 0), (15, 0), (0, 15), (15, 15))]
+    return span_box(points, 10, width, height)
 
 
 def band_box(corners, v, width, height):
@@ -218,6 +221,8 @@ def plan_cell(corners, width, height):
 # One window per partition and reference. Each slot column keeps its line
 # column tag and the resident row range. A box row range that keeps the hull
 # within 32 rows extends the column, and any other one reloads the box rows.
+# Columns are taken from the highest down. A reload requests first the rows
+# whose slots the old entry does not hold, then the rest.
 class Window:
     def __init__(self):
         self.entries = [None] * WINDOW_SLOTS
@@ -225,7 +230,7 @@ class Window:
 
     def load(self, box):
         lines = []
-        for column in box.columns():
+        for column in reversed(box.columns()):
             slot = column % WINDOW_SLOTS
             entry = self.entries[slot]
             if entry is not None and entry[0] == column:
@@ -237,8 +242,14 @@ class Window:
                             lines.append((column, y))
                     self.entries[slot] = (column, row_lo, row_hi)
                     continue
-            for y in range(box.y_lo, box.y_hi + 1):
-                lines.append((column, y))
+            rows = range(box.y_lo, box.y_hi + 1)
+            if entry is None:
+                held = []
+            else:
+                resident = entry[2] - entry[1] + 1
+                held = [y for y in rows if (y - entry[1]) % WINDOW_ROWS < resident]
+            lines.extend((column, y) for y in rows if y not in held)
+            lines.extend((column, y) for y in held)
             self.entries[slot] = (column, box.y_lo, box.y_hi)
         self.requested += len(lines)
         return lines

@@ -154,11 +154,11 @@ def test_frame_edge_clamp():
         source_x = np.clip(columns + shift, 0, width - 1)
         assert np.array_equal(result.pixels, stripped[source_y, source_x])
 
-    # Top left cell box is clamped to x 0..12, y 0..12: one line column.
+    # Top left cell box is clamped to x 0..11, y 0..11: one line column.
     nodes = uniform_nodes(width, height, vb=(-40, -40))
     result = run_frame(make_config(width, height, 128), nodes, texels, texels)
-    assert result.descriptors[0].boxes[0] == Box(0, 12, 0, 12)
-    assert result.lines[0][:13] == [y * 4 * width for y in range(13)]
+    assert result.descriptors[0].boxes[0] == Box(0, 11, 0, 11)
+    assert result.lines[0][:12] == [y * 4 * width for y in range(12)]
 
 
 def test_spread_clamp():
@@ -205,17 +205,21 @@ def test_fit_limit_boxes():
 
 def test_fit_limit_nodes():
     # At PHASE 128 a vector of q quarter pixels moves a node by q/8 pixels.
-    # Cell (2, 1) of a 256 x 64 frame, one node moved per case.
+    # Cell (2, 1) of a 256 x 64 frame, one node moved per case. A node that
+    # alone pushes the box past three line columns also does so in band 15 or
+    # band 0, so those cells are clamped.
     width, height, phase = 256, 64, 128
     cases = (
-        ((3, 2), Node(247, 0, 0, 0, 255), 0, "cell"),
-        ((3, 2), Node(248, 0, 0, 0, 255), 0, "bands"),
-        ((2, 1), Node(0, 0, -128, 0, 255), 1, "cell"),
-        ((2, 1), Node(0, 0, -129, 0, 255), 1, "bands"),
-        ((3, 2), Node(0, 55, 0, 0, 255), 0, "cell"),
-        ((3, 2), Node(0, 56, 0, 0, 255), 0, "bands"),
-        ((2, 1), Node(0, 0, 0, -48, 255), 1, "cell"),
-        ((2, 1), Node(0, 0, 0, -49, 255), 1, "bands"),
+        ((3, 2), Node(273, 0, 0, 0, 255), 0, "cell"),
+        ((3, 2), Node(274, 0, 0, 0, 255), 0, "clamp"),
+        ((2, 2), Node(0, 0, -136, 0, 255), 1, "cell"),
+        ((2, 2), Node(0, 0, -137, 0, 255), 1, "clamp"),
+        ((3, 2), Node(0, 68, 0, 0, 255), 0, "cell"),
+        ((3, 2), Node(0, 69, 0, 0, 255), 0, "bands"),
+        ((2, 1), Node(0, 0, 0, -64, 255), 1, "cell"),
+        ((2, 1), Node(0, 0, 0, -65, 255), 1, "bands"),
+        ((3, 1), Node(0, 0, 0, -59, 255), 1, "cell"),
+        ((3, 1), Node(0, 0, 0, -60, 255), 1, "bands"),
         ((3, 2), Node(288, 0, 0, 0, 255), 0, "clamp"),
         ((3, 2), Node(0, 224, 0, 0, 255), 0, "clamp"),
     )
@@ -226,10 +230,75 @@ def test_fit_limit_nodes():
         inside = cell_box(corners[reference], width, height).fits()
         assert inside == (kind == "cell"), (position, node)
 
-    # 248 gives a cell box of x 32..80 (line columns 2 to 5) and bands that fit
-    corners = cell_corners(2, 1, phase, {(3, 2): Node(248, 0, 0, 0, 255)})
-    assert cell_box(corners[0], width, height) == Box(32, 80, 16, 33)
-    assert band_box(corners[0], 15, width, height) == Box(32, 77, 31, 32)
+    # 274 gives x 32..80 (line columns 2 to 5) in the cell box and in band 15
+    corners = cell_corners(2, 1, phase, {(3, 2): Node(274, 0, 0, 0, 255)})
+    assert cell_box(corners[0], width, height) == Box(32, 80, 16, 32)
+    assert band_box(corners[0], 15, width, height) == Box(32, 80, 31, 32)
+
+    # 69 gives rows 16..40 in the cell box and at most 10 rows in a band
+    corners = cell_corners(2, 1, phase, {(3, 2): Node(0, 69, 0, 0, 255)})
+    assert cell_box(corners[0], width, height) == Box(32, 48, 16, 40)
+    assert band_box(corners[0], 15, width, height) == Box(32, 48, 31, 40)
+
+
+def test_exact_cell_box():
+    # A pan of (-0.5, -0.5) pixels puts N00 of cell (2, 1) at (2016, 992).
+    # The box is 17 texels from x 31 and spans line columns 1 and 2. A box
+    # taken over the nodes would end at x 48, one texel and one column more.
+    width, height, phase = 256, 64, 128
+    pan = {(i, j): Node(-4, -4, 0, 0, 255) for i in (2, 3) for j in (1, 2)}
+    corners = cell_corners(2, 1, phase, pan)
+    assert corners[0][0] == (2016, 992)
+    box = cell_box(corners[0], width, height)
+    assert box == Box(31, 47, 15, 31)
+    assert list(box.columns()) == [1, 2]
+    window = Window()
+    assert window.load(box) == [(x, y) for x in (2, 1) for y in range(15, 32)]
+
+    # Every sub-pixel phase of a translation gives 17 texels and two columns
+    for shift in range(-64, 64):
+        corners = cell_corners(2, 1, phase, {(i, j): Node(shift, shift, 0, 0, 255)
+                                             for i in (2, 3) for j in (1, 2)})
+        box = cell_box(corners[0], width, height)
+        assert box.x_hi - box.x_lo == 16 and box.y_hi - box.y_lo == 16, shift
+        assert len(box.columns()) == 2, shift
+
+    # A clamped cell in 1/64 pixel, N00 at (2048, 1024): offsets
+    # (960, -704), (-960, 704) and (960, 704) after the clamp. The corner
+    # pixels are at x 18368 to 47168 and y 5824 to 26944 in 1/1024 pixel.
+    corners = ((2048, 1024), (3548, 124), (848, 1824), (5048, 4024))
+    clamped = clamp_spread(corners)
+    assert clamped == ((2048, 1024), (3008, 320), (1088, 1728), (3008, 1728))
+    assert pixel_position(clamped, 15, 0) == (47168, 5824)
+    assert pixel_position(clamped, 0, 15) == (18368, 26944)
+    box = cell_box(clamped, width, height)
+    assert box == Box(17, 47, 5, 27)
+    assert box.fits()
+    plan = plan_cell((corners, corners), width, height)
+    assert plan.kind == "clamp"
+    assert plan.segments[0][2] == [box, box]
+
+
+def test_clamped_cell_always_fits():
+    # The widest clamped spread at every N00 phase within one line column in
+    # x and one texel in y, in 1/64 pixel. Spans stay at 30 texels in x
+    # (three line columns at most) and 23 rows.
+    width, height = 256, 256
+    widest_x = 0
+    widest_y = 0
+    for base_x in range(4096, 5120):
+        for base_y in range(4096, 4160, 7):
+            n00 = (base_x, base_y)
+            corners = (n00,
+                       (base_x + 5000, base_y - 5000),
+                       (base_x - 5000, base_y + 5000),
+                       (base_x + 5000, base_y + 5000))
+            box = cell_box(clamp_spread(corners), width, height)
+            assert box.fits(), (n00, box)
+            widest_x = max(widest_x, box.x_hi - box.x_lo)
+            widest_y = max(widest_y, box.rows())
+    assert widest_x == 30
+    assert widest_y == 23
 
 
 # -----------------------------------------------------------------------------
@@ -286,10 +355,13 @@ def test_descriptor_layout():
 
 def test_prefetch_window():
     window = Window()
-    assert window.load(Box(0, 40, 0, 17)) == [(x, y) for x in range(3) for y in range(18)]
+    assert window.load(Box(0, 40, 0, 17)) == [(x, y) for x in (2, 1, 0) for y in range(18)]
     assert window.load(Box(16, 63, 0, 17)) == [(3, y) for y in range(18)]
-    assert window.load(Box(16, 63, 10, 27)) == [(x, y) for x in (1, 2, 3) for y in range(18, 28)]
-    assert window.load(Box(16, 20, 16, 39)) == [(1, y) for y in range(16, 40)]
+    assert window.load(Box(16, 63, 10, 27)) == [(x, y) for x in (3, 2, 1) for y in range(18, 28)]
+
+    # Column 1 holds rows 0 to 27, so rows 28 to 31 are free and go first
+    held = [*range(16, 28), *range(32, 40)]
+    assert window.load(Box(16, 20, 16, 39)) == [(1, y) for y in (*range(28, 32), *held)]
     assert window.load(Box(64, 70, 0, 3)) == [(4, y) for y in range(4)]
     assert window.requested == 54 + 18 + 30 + 24 + 4
     assert window.entries == [(4, 0, 3), (1, 16, 39), (2, 0, 27), (3, 0, 27)]
@@ -333,6 +405,21 @@ def test_scalar_pixels():
                     out = (bil[0] * (256 - weight) + bil[1] * weight + 128) >> 8
                     expected |= out << (10 * index)
                 assert int(result.pixels[y, x]) == expected, (x, y)
+
+
+def test_window_row_change():
+    # A partition leaves a cell row at line columns 16 and 17, rows 1 to 17,
+    # and starts the next one at columns 0 and 1, rows 17 to 33. Each slot
+    # holds rows 1 to 17, so rows 18 to 32 are requested before rows 17 and
+    # 33, and column 1 before column 0.
+    window = Window()
+    window.load(Box(256, 272, 1, 17))
+    assert window.entries[0] == (16, 1, 17)
+    assert window.entries[1] == (17, 1, 17)
+    order = [*range(18, 33), 17, 33]
+    assert window.load(Box(0, 16, 17, 33)) == [(x, y) for x in (1, 0) for y in order]
+    assert window.requested == 34 + 34
+    assert window.entries[:2] == [(0, 17, 33), (1, 17, 33)]
 
 
 def test_window_hull_limit():

@@ -277,7 +277,7 @@ module mci_setup (
   logic               point_valid;
   logic               point_ref;
   logic [1:0]         point_index;
-  logic [4:0]         scale_a;
+  logic [3:0]         scale_a;
   logic [3:0]         scale_b;
   logic signed [19:0] offset_a_x;
   logic signed [19:0] offset_a_y;
@@ -288,10 +288,11 @@ module mci_setup (
   assign point_ref   = issue_index[2];
   assign point_index = issue_index[1:0];
 
-  // Corner points are 16 N of each node. Band v takes pixels u = 0 and
-  // max(v - 1, 0) of the lower triangle and u = v and 15 of the upper one.
+  // Corner points are the corner pixels, 16 N00 + 15 times each offset. Band
+  // v takes pixels u = 0 and max(v - 1, 0) of the lower triangle and u = v
+  // and 15 of the upper one.
   always_comb begin
-    scale_a    = 5'd0;
+    scale_a    = 4'd0;
     scale_b    = 4'd0;
     offset_a_x = right_x[point_ref];
     offset_a_y = right_y[point_ref];
@@ -300,18 +301,18 @@ module mci_setup (
     if (state == S_CORNER_BOX) begin
       case (point_index)
         2'd0: begin
-          scale_a = 5'd0;
+          scale_a = 4'd0;
         end
         2'd1: begin
-          scale_a = 5'd16;
+          scale_a = 4'd15;
         end
         2'd2: begin
-          scale_a    = 5'd16;
+          scale_a    = 4'd15;
           offset_a_x = lower_x[point_ref];
           offset_a_y = lower_y[point_ref];
         end
         default: begin
-          scale_a    = 5'd16;
+          scale_a    = 4'd15;
           offset_a_x = far_x[point_ref];
           offset_a_y = far_y[point_ref];
         end
@@ -319,12 +320,12 @@ module mci_setup (
     end else begin
       case (point_index)
         2'd0: begin
-          scale_a    = {1'b0, band};
+          scale_a    = band;
           offset_a_x = lower_x[point_ref];
           offset_a_y = lower_y[point_ref];
         end
         2'd1: begin
-          scale_a    = (band == 4'd0) ? 5'd0 : {1'b0, band - 4'd1};
+          scale_a    = (band == 4'd0) ? 4'd0 : band - 4'd1;
           scale_b    = (band == 4'd0) ? 4'd0 : 4'd1;
           offset_a_x = far_x[point_ref];
           offset_a_y = far_y[point_ref];
@@ -332,12 +333,12 @@ module mci_setup (
           offset_b_y = lower_y[point_ref];
         end
         2'd2: begin
-          scale_a    = {1'b0, band};
+          scale_a    = band;
           offset_a_x = far_x[point_ref];
           offset_a_y = far_y[point_ref];
         end
         default: begin
-          scale_a = {1'b0, 4'd15 - band};
+          scale_a = 4'd15 - band;
           scale_b = band;
         end
       endcase
@@ -375,6 +376,14 @@ module mci_setup (
   // Boxes
   // ---------------------------------------------------------------------------
 
+  logic               corner_valid;
+  logic               corner_first;
+  logic               corner_last;
+  logic signed [26:0] corner_x;
+  logic signed [26:0] corner_y;
+  logic signed [26:0] fifteen_x;
+  logic signed [26:0] fifteen_y;
+
   logic               box_in_valid;
   logic               box_in_first;
   logic               box_in_last;
@@ -388,14 +397,38 @@ module mci_setup (
   logic [12:0]        box_y_hi;
   logic               box_fit;
 
-  // The cell box comes straight from the warped nodes, 16 N in 1/1024 pixel
+  // Cell box corner pixels from the warped nodes, in 1/1024 pixel: 16 N00
+  // and N00 + 15 N for the other three
+  assign fifteen_x = (27'(warp_out_x) <<< 4) - 27'(warp_out_x);
+  assign fifteen_y = (27'(warp_out_y) <<< 4) - 27'(warp_out_y);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_valid <= 1'b0;
+    end else begin
+      corner_valid <= warp_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corner_first <= (result_node == 2'd0);
+    corner_last  <= (result_node == 2'd3);
+    if (result_node == 2'd0) begin
+      corner_x <= 27'(warp_out_x) <<< 4;
+      corner_y <= 27'(warp_out_y) <<< 4;
+    end else begin
+      corner_x <= 27'(origin_x[result_ref]) + fifteen_x;
+      corner_y <= 27'(origin_y[result_ref]) + fifteen_y;
+    end
+  end
+
   always_comb begin
-    if (warp_out_valid) begin
+    if (corner_valid) begin
       box_in_valid = 1'b1;
-      box_in_first = (result_node == 2'd0);
-      box_in_last  = (result_node == 2'd3);
-      box_in_x     = 27'(warp_out_x) <<< 4;
-      box_in_y     = 27'(warp_out_y) <<< 4;
+      box_in_first = corner_first;
+      box_in_last  = corner_last;
+      box_in_x     = corner_x;
+      box_in_y     = corner_y;
     end else begin
       box_in_valid = point_out_valid;
       box_in_first = point_out_first;
