@@ -32,14 +32,23 @@
       "tb/mci_tb_write_memory.sv",
       "tb/mci_tb_fabric_link.sv",
       "tb/mci_tb_port_checks.sv",
-      "tb/mci_tb.sv",
-      "INCOMPLETE-bench-file-list"
+      "tb/mci_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=smoke",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=fill_ooo",
+      "+test=bands",
+      "+test=largest_vectors",
+      "+test=edge_pan",
+      "+test=write_holdoff",
+      "+test=stop_idle",
+      "+test=passthrough"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,13 +43,28 @@
   "bench": {
     "top": "mci_tb",
     "files": [
-      "tb/*.sv",
-      "INCOMPLETE-bench-file-list"
+      "tb/mci_tb_apb_master.sv",
+      "tb/mci_tb_node_source.sv",
+      "tb/mci_tb_fill_memory.sv",
+      "tb/mci_tb_write_memory.sv",
+      "tb/mci_tb_fabric_link.sv",
+      "tb/mci_tb_port_checks.sv",
+      "tb/mci_tb.sv"
     ],
     "inc": [],
     "plusargs": [
       "+test=smoke",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=fill_ooo",
+      "+test=bands",
+      "+test=largest_vectors",
+      "+test=edge_pan",
+      "+test=write_holdoff",
+      "+test=stop_idle",
+      "+test=passthrough"
     ]
   },
   "spec": "doc/interface.rst",
