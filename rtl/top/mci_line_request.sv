@@ -190,8 +190,12 @@ module mci_line_request (
     .q       (fill_arvalid)
   );
 
+  // The request is reset so that no output port is unknown after reset
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      fill_araddr <= '0;
+      fill_arid   <= '0;
+    end else if (load) begin
       fill_araddr <= {queue_head[25:0], 6'd0};
       fill_arid   <= queue_head[28:26];
     end

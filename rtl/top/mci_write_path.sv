@@ -469,8 +469,11 @@ module mci_write_path (
   assign wvalid_next  = rst_n && (w_load_now || (wr_wvalid && !wr_wready));
   assign w_last_next  = second_go || direct_second;
 
+  // The address is reset so that no output port is unknown after reset
   always_ff @(posedge clk) begin
-    if (direct_start) begin
+    if (!rst_n) begin
+      aw_address_q <= '0;
+    end else if (direct_start) begin
       aw_address_q <= source_address;
     end else if (buffered_first) begin
       aw_address_q <= {first_chunk, second_chunk};
