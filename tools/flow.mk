@@ -51,6 +51,7 @@ synth-%: FORCE
 	SYNTH_MACRO_LIBS="$(call macro_libs,$*)" \
 	SYNTH_MACRO_LEFS="$(call macro_lefs,$*)" \
 	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+	SYNTH_CLOCK_GATING=$(or $($*_CLOCK_GATING),0) \
 	SYNTH_THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) --run-record $(BUILD)/$*/synth/record.json tools/synth.tcl \

@@ -65,6 +65,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Enables of eight or more bits become clock gates where the level asks
+# for it; the scan swap ties each gate's test enable to scan_en
+if {[setting SYNTH_CLOCK_GATING 0]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
 foreach box [setting SYNTH_BLACKBOXES {}] {
   read_rtl -blackbox $box
 }

@@ -6,6 +6,7 @@
 # its slow view, and laypnr places it from its abstract
 MCI_PART_VIEWS     ?= $(BUILD)/mci_top/part_views
 mci_top_BLACKBOXES  = mci_part
+mci_top_CLOCK_GATING = 1
 mci_top_MACRO_LIBS  = $(MCI_PART_VIEWS)/mci_part_slow.lib
 mci_top_MACRO_LEFS  = $(MCI_PART_VIEWS)/mci_part.lef
 
