@@ -105,6 +105,21 @@ foreach inst [$block getInsts] {
   incr inverted
 }
 
+# Clock gates that synthesis inferred have their test enable tied low
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICGx*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $enable} {
+    $test_enable disconnect
+    $test_enable connect $enable
+    incr gates
+  }
+}
+utl::info FLW 903 "Scan swap: $gates clock gates given scan_en as their test enable."
+
 utl::info FLW 901 "Scan swap: $swapped flops to SDFH, $inverted with an inverter for Q, [llength $skipped] left as they were."
 foreach name $skipped {
   utl::info FLW 902 "Scan swap: left off the chains: $name"
