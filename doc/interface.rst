@@ -76,8 +76,12 @@ A reset of one domain alone has these effects.
 
 The flops that drive handshake outputs (``node_tready``, ``fill_rready``,
 ``wr_bready``, ``apb_pready``, ``fill_arvalid``, ``wr_awvalid`` and
-``wr_wvalid``) clear as soon as their reset asserts, so no port accepts or offers a transfer while the logic behind it
-is in reset, including in the cycle in which the reset asserts.
+``wr_wvalid``) clear as soon as their reset asserts, and stay 0 until the
+synchronized reset of their domain releases, two cycles after the port. No
+port therefore accepts or offers a transfer while the logic behind it is in
+reset, including in the cycle in which the reset asserts. An APB access
+that is under way when ``rst_apb_n`` releases waits, and is decoded and
+completed once the APB logic has left reset.
 
 3 Modes
 =======
@@ -169,9 +173,11 @@ stored at the counted position. Beats are accepted only while a frame runs
 Every request is one beat of 64 bytes. ARLEN, ARSIZE, ARBURST and RLAST are
 left at their AXI defaults (0, the full 64 bytes, INCR and 1), so they are
 not ports. Beats of one ID return in order and beats of different IDs in any
-order. A response other than OKAY increments ``ERROR_COUNT`` and the beat is
-still written. ``fill_arready`` drives the load enable of the request
-register directly, so requests can issue in consecutive cycles.
+order. At most 128 reads of one ID are outstanding, and the order of the
+requests within one ID is given in section 10.4. A response other than OKAY
+increments ``ERROR_COUNT`` and the beat is still written. ``fill_arready``
+drives the load enable of the request register directly, so requests can
+issue in consecutive cycles.
 
 4.4 Write channel (AXI4 write master, ``clk_core``)
 ---------------------------------------------------
@@ -221,7 +227,7 @@ fill read interface at the interconnect.
    ``apb_pwdata``     in     32     write data
    ``apb_prdata``     out    32     read data, valid with ``apb_pready``
    ``apb_pready``     out    1      access complete
-   ``apb_pslverr``    out    1      access failed, valid with ``apb_pready``
+   ``apb_pslverr``    out    1      access failed, 1 only with ``apb_pready``
    =================  =====  =====  ==============================================
 
 4.6 Pass-through (``clk_fab``)
@@ -374,7 +380,8 @@ cycles. While ``rst_core_n`` is asserted (as seen through its synchronizer
 in ``clk_apb``), a core-side access completes at once with
 ``apb_pslverr``, and a core-side access in progress is abandoned with
 ``apb_pslverr``. An access to an unmapped address completes with
-``apb_pslverr`` and changes nothing. Reserved bits read as 0.
+``apb_pslverr`` and changes nothing. A write to a read-only register
+completes without error and changes nothing. Reserved bits read as 0.
 
 .. table:: Register map
 
@@ -410,9 +417,14 @@ A write of 1 to ``CTRL.START`` while ``STATUS.BUSY`` is 0 copies the whole
 configuration (``FRAME_SIZE``, ``PHASE``, the bases and strides) into
 ``clk_core`` registers through one handshake, clears ``DONE``, sets
 ``BUSY`` and completes the write. The frame then runs on that copy, so later
-register writes and an APB reset change nothing until the next start. A
-start while ``BUSY`` is 1 completes with ``apb_pslverr`` and changes nothing.
-Writing ``STOP`` with ``START`` in one write applies ``STOP`` first.
+register writes and an APB reset change nothing until the next start. The
+frame starts only if the start request is still held three ``clk_core``
+cycles after the copy, so an APB reset that arrives while a start crosses
+cancels the start and never runs a partly cleared copy. A start while
+``BUSY`` is 1, or while the core is in reset, completes with
+``apb_pslverr`` and starts nothing, but the ``STOP`` bit of the same write
+still takes effect. Writing ``STOP`` with ``START`` in one write applies
+``STOP`` first.
 
 7.2 Status
 ----------
@@ -461,12 +473,17 @@ Each row below names a place where two requests can meet, and its outcome.
    APB access and core reset                   core-side access ends with ``apb_pslverr``;
                                                configuration accesses complete normally
    result FIFO full                            never happens: a pair issues only with a credit
-   write channel held off                      rows go into the write buffers while the channel
-                                               back-pressures, and leave them first once it frees
+   write channel held off                      rows go into the write buffers only after the
+                                               channel has stalled for two cycles; while the
+                                               buffers hold rows no row goes direct, so buffered
+                                               rows leave first
    write buffer read and write in one cycle    the buffers are single port; a cycle either stores
                                                one beat or sends one, sending first
    node store write and triangle setup read    never on one bank: node row j + 2 is accepted only
                                                after setup has read every cell of cell row j
+   node row and descriptor slot in the node    never on one word (section 8.1); a node write goes
+   store                                       first, then a slot write, a setup read and a slot
+                                               read
    ==========================================  ===================================================
 
 8.1 Node store
@@ -475,7 +492,9 @@ Each row below names a place where two requests can meet, and its outcome.
 The node store holds two node rows in four 256 x 64 banks, bank {row parity,
 column parity}, word address column / 2. Node row j + 2 is accepted only
 after triangle setup has read every cell of cell row j, and setup of cell
-row j waits until node row j + 1 is complete.
+row j waits until node row j + 1 is complete. A node row uses at most words
+0 to 240. Words 241 to 254 of bank p hold the two descriptor slots of
+partition p, flits 0 to 6 of one descriptor each.
 
 9 Arithmetic
 ============
@@ -588,3 +607,25 @@ row. Cells are set up row by row, and within a row in the order (column
 offset k, partition p) with p running fastest, so the four partitions are
 fed alike. Each partition's descriptors go out in that order, and its
 results return in the same order.
+
+10.4 Line request order
+-----------------------
+
+Each ID ({partition, reference}) has its own window state of four slot
+columns, indexed by line column modulo 4, each with a line column tag and a
+resident row range, all empty at the start of a frame. For each descriptor
+of the partition in order, the line columns of its box in that reference
+are taken from the highest down, and each column requests lines as
+follows.
+
+* If the slot column holds the tag and the hull of its resident rows and
+  the box rows spans at most 32 rows, the rows of the hull below the
+  resident range are requested, then those above it, each in increasing y.
+  The range becomes the hull.
+* Otherwise the box rows whose slots ({y[4:0]}) the old range does not hold
+  are requested in increasing y, then the rest of the box rows in
+  increasing y. An empty slot column holds no slot. Tag and range become
+  the box's.
+
+Requests of one ID leave in this order. Requests of different IDs
+interleave in any order.

@@ -1,0 +1,310 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Anser-MCI review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+==============================
+Anser-MCI design review record
+==============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before any design work by reviewers who
+had only the requirements and the plan, and a second review of the plan
+followed. Each finding below has a failing case that was worked through the
+plan, and the plan was fixed as stated. No requirement was eased. The
+findings of the project's own protocol models follow in section 4, and the
+changes that the workload run forced in section 5. Testbench runs are named
+by their test name (``smoke``, ``workload``, ``reset_core``, ``reset_apb``,
+``reset_min``, ``fill_ooo``, ``bands``, ``largest_vectors``, ``edge_pan``,
+``write_holdoff``, ``stop_idle`` and ``passthrough`` in Verilator and the
+simulator, and ``xcheck`` as a four-state run in the simulator only),
+sign-off checks by their check name, and the Murphi models as ``model
+link`` and ``model pipeline``. A row whose run has not been made says so.
+
+2 First review
+==============
+
+The first review's findings are listed below.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the first bank map, a fill beat put two words into each of four
+       banks of one row parity. At full read rate two of those banks are
+       busy, so a beat took 4 cycles against one cycle of delivery. One
+       cell's 36 lines returned back to back left 18 beats unwritten, with
+       no flow control on the fill port.
+     - high
+     - Bank {y[0] ^ x[3], x[2:1]} and word {x[5:4], y[4:0]}, so a beat puts
+       one word into each bank. A fill queue with fill credits (four beats
+       since TP-1), ``fill_rready`` low with a two-entry skid while the
+       partition has no credit, a forced write of the oldest beat when every
+       entry waits, and reads interleaved over partitions and references.
+     - fill_ooo, workload, model link, model pipeline
+   * - DR-2
+     - Beats of different ARIDs return in any order. When the A lines of
+       cells n and n + 1 return before any B line of cell n, one count of
+       beats reaches cell n's fence and the cell blends stale B texels.
+       Counting at the port opens the same hole.
+     - high
+     - Eight ARIDs ({partition, reference}), a list of line runs per ARID,
+       one fence per reference, and a beat counted only when every word is
+       in its bank.
+     - fill_ooo, model link
+   * - DR-3
+     - A static logo over a 40-pixel pan at t = 0.5 gives a reference A box
+       of 35 rows. Rows y0 to y0 + 2 and y0 + 32 to y0 + 34 share slots, so
+       a fill overwrites texels the cell still reads, or waits for a slot
+       that only this cell frees.
+     - high
+     - Fit check with room for the next cell, one-row bands, corner spread
+       clamp counted in ``CLAMP_COUNT``, and a slot refilled only after
+       every reader has returned ``res_last``.
+     - bands, largest_vectors, edge_pan, model link
+   * - DR-4
+     - A result credit reserved at A1 returns about 19 cycles later (21 in
+       the RTL, TP-2). With one row of beat registers per partition at the
+       top, a partition runs at 0.89 pixels per cycle, below 1.5.
+     - high
+     - A result FIFO per partition at the top (24 pairs since TP-2), rows
+       issued from the FIFOs while the write channel is free, and the write
+       buffers used only while it back-pressures.
+     - workload (``partition_pixels_per_cycle``), write_holdoff
+   * - DR-5
+     - A row burst has beat 0 taken when ``rst_core_n`` falls. After the
+       release the next row's first beat completes the old burst, and every
+       later row lands 32 bytes off. Reads return under ARIDs that the
+       cleared tracker has issued again.
+     - medium
+     - ``rst_core_n`` is the reset of the three AXI interfaces, and the
+       interconnect resets with it. Otherwise ``STOP`` drains the open
+       transfers and ``IDLE`` shows when the reset may be applied.
+     - reset_core, stop_idle
+   * - DR-6
+     - Registering every pass-through pin besides the two stations gave
+       four ranks each way and eight cycles of credit round trip. A word or
+       credit inside the block at a fabric reset, or sent in the first two
+       cycles after release, was lost.
+     - high
+     - The two stations are the only flops and have no reset. The link ends
+       hold valid and credit low after any fabric reset, which flushes the
+       stations. ``rst_fab_n`` is removed.
+     - passthrough, xcheck
+   * - DR-7
+     - With ``rst_core_n`` held alone, an APB write to a core-side register
+       completed without error and was lost, or started a frame on release.
+       A ready output from a synchronously reset flop stays 1 through the
+       first edge after the reset asserts.
+     - medium
+     - The core reset is synchronized into ``clk_apb`` and core-side
+       accesses during it end with ``apb_pslverr``. Handshake output flops
+       are reset asynchronously, with a scan multiplexer at their input.
+     - reset_core, reset_apb, reset_min
+   * - DR-8
+     - ``fill_ar`` must issue 0.84 requests a cycle and ``wr_w`` 0.75 beats
+       a cycle. With a registered ready input the master learns a cycle
+       late whether a beat was taken, so no legal full rate exists.
+     - high
+     - The ready inputs of the master channels drive the load enables of
+       their output registers directly, within the 40 % budget.
+     - write_holdoff, workload, and the port budgets in the slack check
+   * - DR-9
+     - At the ECO the write channel pins are 400 to 480 um from the frozen
+       output flops. The 400 ps at 52 % are met on M6 only, and
+       ``wr_wready`` must reach about 290 frozen enables.
+     - medium
+     - ECO pins within the strip's height, a band of about 370 M6 tracks
+       kept free along the strip's north edge, and spare buffers along it.
+     - write_holdoff for the ready enables. The slack check of the ECO
+       revision is not run yet, because the ECO is not built.
+   * - DR-10
+     - The macros draw 304 mW and the logic about 90 mW. The only measured
+       top-level case scales to about 3.3 % at a 50 um bump pitch, over the
+       top's share.
+     - medium (estimate)
+     - 0.5 % for a partition and 2.5 % for the top, bump sites at 40 um or
+       less, and M8 and M9 straps of 1.6 um derived from this power.
+     - ir at both levels, with the power of the workload run. The top is
+       not routed yet, so its ir run has not been made.
+   * - Minor
+     - The kit's flow configuration marks SDF and ICG cells as don't-use,
+       which leaves no scan flop or clock gate.
+     - low
+     - The flow lifts the don't-use for those cells.
+     - the walk of the top's chains in its layout flow. The scan shift
+       simulation through every chain is not written yet.
+
+3 Second review
+===============
+
+The second review of the plan found the four cases below. Each held for the
+plan. SR-3 is not built yet. Its rule stands in the specification, section
+12, and nothing has been run for it.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - No rule covered reference texels outside the frame, and prefetch and
+       partition had to agree on one. A cell in column 0 with
+       v_back = (-40, 0) quarter pixels at t = 0.5 maps to x = -5 to 10, and
+       zero motion addresses column W and row H.
+     - high
+     - Every footprint texel's x and y are clamped to the frame before bank
+       and address forming, the prefetch clamps its boxes by the same rule,
+       and the descriptor carries the frame limits (``x_max``, ``y_max``).
+     - edge_pan
+   * - SR-2
+     - An APB reset alone could change the frame addresses while the core
+       writes, and register writes made during a frame could mix two
+       settings in one frame.
+     - medium
+     - The whole configuration is copied into ``clk_core`` registers at
+       ``START`` through one handshake, and only ``rst_core_n`` clears the
+       copy. A running frame continues unchanged through an APB reset or
+       later writes.
+     - reset_apb
+   * - SR-3
+     - The ECO's write output budget is 888 x 0.48 - 27 = 400 ps from the
+       clock edge at the port to the pin, and leaves nothing for clock
+       insertion delay. An insertion of 150 ps leaves 250 ps, and the ECO
+       may not touch the clock tree.
+     - medium
+     - The write channel output flops are placed between both pin positions
+       on an early clock branch, their insertion delay is budgeted, the
+       52 % paths to the ECO pins are checked before the tree is frozen,
+       and budgets are taken against the mean clock arrival at the port
+       registers.
+     - not built and not run. The clocks and slack checks of the base
+       revision, then of the ECO revision, will cover it.
+   * - SR-4
+     - After a fabric reset of one clock cycle, or one during which the
+       clock stopped, the stations shifted out stale words and credits
+       into the restarted ends.
+     - medium
+     - Both link ends also ignore incoming valid and credit for three
+       running ``clk_fab`` cycles after the later release.
+     - passthrough
+
+4 Protocol model findings
+=========================
+
+The link and pipeline models of the specification, section 13, gave the
+cases below. MC-1 was seen as an error trace of both models once the rule
+that fixes it was removed (fault runs link 2 and pipeline 1). MC-2 was seen
+as a deadlock of a first version of the link model. MC-3 was decided while
+the pipeline model was written and has no trace.
+
+.. list-table:: Model findings
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - Two beats of reference A wait in the fill queue. The older one's bank
+       is read every cycle, and the younger one's words all land first. The
+       written count steps, the descriptor whose last line is the older
+       beat starts, and the older beat then overwrites a slot that the
+       descriptor is reading.
+     - high
+     - Each bank takes the word of the oldest beat of its reference first,
+       so the beats of one reference complete in arrival order and the
+       count means "the first k lines are written".
+     - model link, model pipeline, fill_ooo
+   * - MC-2
+     - A prefetch that reserves slot-list room for a whole column before
+       issuing deadlocks when the column needs more lines than the list
+       holds, because the list drains only as lines are issued and
+       returned.
+     - medium
+     - Runs of lines are pushed one at a time, fills never wait for
+       descriptor progress, and a column needs at most three of the four
+       runs that each list holds.
+     - model link, workload, fill_ooo
+   * - MC-3
+     - With the stop for a full queue taken from the registered queue
+       state, the decision stage sees the queue still full in the forced
+       cycle and stops a second time. Tying the stop to the pair's banks
+       puts the footprint compare into the decision path.
+     - low
+     - The stop does not depend on the pair, and the oldest entry leaves
+       the queue at the end of the one forced cycle, so the next cycle does
+       not see the queue full.
+     - model pipeline, fill_ooo
+
+5 Throughput changes
+====================
+
+The first workload run gave 0.830 pixels per cycle per partition against
+the target of 1.5. The cases below were found in that run and the runs that
+followed, and each fix changed the plan. These changes have not had a
+review of their own. The specification, section 9.1, gives the figure after
+each change.
+
+.. list-table:: Throughput findings
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TP-1
+     - With two fill credits over a loop of about 7 cycles, a partition
+       took at most 0.29 beats a cycle. A partition without credit held
+       ``fill_rready`` low for all four, 9,412 cycles in the workload run,
+       which ran at 0.830 pixels per cycle.
+     - high
+     - A four-beat fill queue whose age matrix lets the oldest pending word
+       of each bank write first, four fill credits that the top can spend
+       in the cycle they return, and a forced write only when all four
+       entries wait. The workload run reached 1.242.
+     - workload, fill_ooo, model link, model pipeline (both at two beats)
+   * - TP-2
+     - The result credit loop is about 21 cycles, and 16 credits capped a
+       partition near 1.52 pixels per cycle. The workload run stalled about
+       1,400 cycles on result credits.
+     - high
+     - 24 result credits and a 24-pair result FIFO per partition at the
+       top, about 6,100 flops for the four. The workload run reached 1.349.
+     - workload, write_holdoff
+   * - TP-3
+     - A box taken over the four warped nodes is one texel wider at the far
+       ends than the pixels need. A translated cell spanned 18 texels and
+       often three line columns, which left the prefetch one cell of lead.
+     - medium
+     - The box is taken over the four corner pixels, so a translated cell
+       spans 17 texels and two columns, and the clamped box is at most
+       31 x 23 texels. The workload run reached 1.467, and 1.516 with the
+       prefetch's column order, free rows first and urgency rule.
+     - bands, largest_vectors, edge_pan, workload
+   * - TP-4
+     - The first cell of a cell row needs the slot of line column c, which
+       the previous row's last cell holds with column c + 16 (16 cells a
+       row). Each partition drains at every cell-row change. The read port
+       needs about 35.6 lines a cell against 32 at 2 pixels per cycle, and
+       was busy 84 % of the workload run. Four other random meshes of the
+       workload's size give 1.490 to 1.494.
+     - high
+     - None. A fifth slot column would remove the drain, and the cache size
+       does not allow it. The figure of 1.516 on the workload is marginal.
+     - workload

@@ -1,0 +1,218 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Anser-MCI notes for chip integration
+.. ---------------------------------------------------------------------------
+
+====================================
+Anser-MCI chip integration notes
+====================================
+
+1 Design
+========
+
+Anser-MCI is delivered as one hard macro, ``mci_top``, which contains four
+copies of the partition ``mci_part``. It takes a mesh of motion vectors on an
+AXI4-Stream input, reads reference tiles over an AXI4 read master, writes the
+interpolated frame over an AXI4 write master and is configured over APB. A
+288-bit fabric link from the neighboring scaler to the encoder passes
+through it from west to east. The ports, registers and transfer formats are
+defined in the interface specification. These notes give what the chip must
+provide around the macro. Two revisions are delivered, the base revision and
+the ECO revision of section 9, and each comes with GDS, LEF, Liberty,
+netlist, SPEF and SDC.
+
+2 Clocks
+========
+
+The macro has three clock inputs. They are mutually asynchronous, and the
+chip need not relate their phases or frequencies. Every crossing inside the
+macro is synchronized.
+
+.. table:: Clock inputs
+
+   ============  ==========  ================================================
+   Clock         Frequency   Use
+   ============  ==========  ================================================
+   ``clk_core``  1.125 GHz   the three AXI interfaces and the core
+   ``clk_fab``   1.0 GHz     the pass-through only
+   ``clk_apb``   100 MHz     the APB slave and the configuration registers
+   ============  ==========  ================================================
+
+In scan shift mode every clock runs at 100 MHz. The port budgets of
+section 7 are taken against the mean clock arrival at the port registers.
+The macro's Liberty views include its clock insertion delay, which the
+chip's clock tree balances as for any other macro.
+
+3 Resets
+========
+
+``rst_core_n`` and ``rst_apb_n`` are active low, asserted asynchronously and
+released through synchronizers inside the macro. Each must be held for its
+minimum length with its clocks running.
+
+.. table:: Reset inputs
+
+   ==============  ====================================  ===============================
+   Reset           Minimum length                        Clocks that must run
+   ==============  ====================================  ===============================
+   ``rst_core_n``  8 ``clk_apb`` cycles (80 ns)          ``clk_core`` and ``clk_apb``
+   ``rst_apb_n``   4 ``clk_apb`` cycles (40 ns)          ``clk_apb``
+   ==============  ====================================  ===============================
+
+``rst_core_n`` is also the reset of the three AXI interfaces. The
+interconnect's ports on the node input, the fill read master and the write
+master must be reset with it, as AXI requires of both ends of an interface.
+Outstanding transactions are forgotten by the macro at the reset. To reset
+the core without the interconnect, software must first stop the macro and
+wait for idle (section 4).
+
+``rst_apb_n`` alone clears the APB registers and ``STOP``. A frame that is
+running continues with the configuration copied at its start. The
+pass-through has no reset and follows the link rules of section 5.
+
+The ready and valid outputs of every interface are 0 from the moment its
+reset asserts until two cycles of its clock after the release. An APB
+access that is under way at the release of ``rst_apb_n`` waits and then
+completes normally.
+
+4 Stop and idle
+===============
+
+Before ``rst_core_n`` is asserted alone, software must bring the AXI
+interfaces to rest as follows.
+
+1. Write 1 to ``CTRL.STOP``. No new read request and no new write address
+   is issued from then on.
+2. Poll ``STATUS.IDLE`` until it reads 1. The macro still sends both data
+   beats of every row whose address was sent, and takes every R beat and B
+   response, so ``IDLE`` rises within the memory's latency.
+3. Assert ``rst_core_n`` for at least its minimum length.
+
+After the reset the frame in progress is lost and a new frame must be
+started. When ``STOP`` is cleared without a reset, the frame resumes where
+it stopped.
+
+5 Pass-through
+==============
+
+The pass-through carries a word of 288 bits with its valid from
+``fab_w_data`` to ``fab_e_data`` and returns credits from ``fab_e_credit``
+to ``fab_w_credit``. Each direction passes two stations of flops in
+``clk_fab``, so data and credit each take exactly two cycles, and no word or
+credit is dropped, duplicated or reordered. The stations have no reset and
+are not cleared by any reset of the macro.
+
+Both link ends, the scaler and the encoder, must follow this rule. After any
+reset of either end, both ends hold their outgoing valid and credit at 0
+and also ignore incoming valid and credit for at least three running
+``clk_fab`` cycles after the later release. Two cycles flush the stations
+and the third covers the end's own input register. A reset during which
+``clk_fab`` is stopped counts from the first running cycle. Without the
+rule, a word or credit left in a station before the reset, or sent while
+the clock was stopped, reaches the other end after it has restarted.
+
+The stations add four ``clk_fab`` cycles to the credit round trip (two
+forward and two back), and the scaler's credit count must cover the longer
+loop to keep its rate.
+
+6 Memory traffic
+================
+
+The fill read master issues one 64-byte read for each line, under eight
+IDs ({partition, reference}). At most 128 reads of one ID are outstanding,
+1,024 in all, and the interconnect may hold ``fill_arready`` low at any
+time. The write master sends each 16-pixel row as one burst of two 256-bit
+beats with ID 0, and rows of different partitions interleave.
+
+The sustained throughput was measured with 80 ``clk_core`` cycles of read
+latency plus up to 16 cycles of jitter, beats returned in order within an
+ID and at most one read beat a cycle. On that workload the read port is
+busy 84 % of cycles (about 60 GB/s) and the output is about 6 pixels a
+cycle (about 27 GB/s). The figure is marginal. The workload gives 1.516
+pixels per cycle per partition against the target of 1.5, and four other
+meshes give 1.490 to 1.494. A longer read latency or a lower read rate than
+modelled can lower it. The 8K output at 120 frames needs 0.9.
+
+7 Port budgets
+==============
+
+Each budget below is the delay outside the macro, as a share of the port's
+clock period, for inputs and outputs alike. The rest of the period, less
+the setup uncertainty of 3 %, is the macro's.
+
+.. table:: Port budgets, base revision
+
+   ==================  ============  ==============  ===========  ============
+   Ports               Clock         Outside         Outside      Inside
+   ==================  ============  ==============  ===========  ============
+   ``node_*``          ``clk_core``  50 %            444 ps       417 ps
+   ``fill_*``          ``clk_core``  40 %            355 ps       506 ps
+   ``wr_*``            ``clk_core``  40 %            355 ps       506 ps
+   ``apb_*``           ``clk_apb``   50 %            5.0 ns       4.7 ns
+   ``fab_*``           ``clk_fab``   45 %            450 ps       520 ps
+   ``scan_*``          100 MHz       50 % in shift   5.0 ns       4.7 ns
+   ==================  ============  ==============  ===========  ============
+
+Outputs come from flops and inputs go into flops placed next to their pins,
+with two exceptions. The ready inputs of the AXI master channels
+(``fill_arready``, ``wr_awready`` and ``wr_wready``) drive the load enables
+of their output registers directly, so the macro can transfer in
+consecutive cycles. The pass-through pins reach the stations by wire and
+buffers.
+
+8 Pins and power
+================
+
+8.1 Pin edges
+-------------
+
+The pins are grouped on the edges listed below. The fill read port and the
+write channel face the frame-store router on the north edge.
+
+.. table:: Pin edges, base revision
+
+   ====================================  ======  ===============================
+   Ports                                 Edge    Position
+   ====================================  ======  ===============================
+   ``wr_*``                              north   west third
+   ``fill_*``                            north   east two thirds
+   ``clk_core``, ``rst_core_n``          north   middle, within 10 um
+   ``node_*``, ``apb_*``, ``clk_apb``,   west    north part, beside the strip
+   ``rst_apb_n``
+   ``scan_*``                            west    just below the strip
+   ``fab_w_*``, ``clk_fab``              west    south part, at the corridor
+   ``fab_e_*``                           east    south part, at the corridor
+   ====================================  ======  ===============================
+
+The pin order of each group is given in the macro's LEF.
+
+8.2 Power feed
+--------------
+
+The macro has one supply pair, VDD and VSS, at 0.7 V. It draws about 0.4 W,
+about 0.57 A per rail (an estimate, because the SRAM power figures are
+assumed). The supply is taken on M9 straps of 1.6 um, one pair every 40 um,
+and the chip must feed each rail at bump sites on those straps at a pitch
+of 40 um or less in both directions. Static IR drop inside the macro is held
+to 3 % per rail, of which 2.5 % is the top level's and 0.5 % each
+partition's. Any drop of the chip's own grid above M9 comes on top. The
+macro uses M1 to M7 for signals and M8 and M9 for its supply mesh.
+
+9 ECO revision
+==============
+
+The ECO revision follows the next chip floorplan, which moves the
+frame-store router. It differs from the base revision in the points below,
+and everything else stays as in the base.
+
+* The write channel pins (``wr_*``) move to the upper half of the east
+  edge, within the height of the north strip.
+* The fill read data input delay rises from 40 % to 52 % of the
+  ``clk_core`` period (462 ps outside, about 400 ps inside).
+* The write channel output delay rises from 40 % to 52 % (462 ps outside,
+  about 400 ps inside).
+* The fill request outputs and the write channel inputs stay at 40 %.
+
+The ECO revision keeps the base revision's clock tree cell for cell and
+leaves the partitions as routed. It is proved equivalent to the frozen RTL.
+The ECO revision has not been built yet, and neither has the placement of
+the write channel output flops on an early clock branch that it relies on.
