@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# ci.mk  The landing checks, in order, with a closing count
+# -----------------------------------------------------------------------------
+
+CI_OUT       ?= $(BUILD)/ci
+CI_FUNCTION  ?= lock,design,bench,mutants
+CI_STEPS     := model-selftest function-mci_part function-mci_top \
+                flow-mci_part checker-selftest synth-early-mci_top
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs; the count closes the log and a single miss fails it
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); tail -n 40 $(CI_OUT)/$$step.log; \
+	  fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model-selftest:
+	python3 model/test_model.py
+
+ci-function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/$*_function
+
+ci-flow-mci_part:
+	$(MAKE) flow-mci_part
+
+ci-checker-selftest:
+	$(MAKE) test-check-placement
+
+# The top is judged on its synthesized netlist, over the placed partition's
+# views
+ci-synth-early-mci_top:
+	$(MAKE) placed-views-mci_part
+	$(MAKE) synth-mci_top
+	signoff run signoff/mci_top.toml -j $(THREADS) --early $(BUILD)/mci_top/synth/mci_top.v \
+	  --out $(CI_OUT)/mci_top_early

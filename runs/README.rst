@@ -1,0 +1,24 @@
+.. ---------------------------------------------------------------------------
+.. README.rst  Run table of Anser-MCI
+.. ---------------------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Each row is a run that decided something, with the stage it reached and its
+figures at the slow corner. Records of the runs are in this folder, named
+in the last column.
+
+.. table:: Runs
+
+   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
+   Run                    Stage         WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area (um2)       Record
+   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
+   partition, first       placed        0           0            -1.6 FF   n/a       n/a    20,913 die       part_place.rst
+   top, first             placed        -1,030      n/a          n/a       n/a       n/a    131,317 die      top_place.rst
+   partition, routed      GDS           +34.1       0            +9.4 FF   1 edge    0      20,913 die       mci_part_route.rst
+   top, clock gates       placed        -22.2       -134.4       0         n/a       n/a    131,317 die      top_place.rst
+   workload bench         RTL           n/a         n/a          n/a       n/a       n/a    n/a              workload_throughput.rst
+   top size               synthesis     +2 (est.)   n/a          n/a       n/a       n/a    56,760 cells     top_size_clock_gating.rst
+   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
