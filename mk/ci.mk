@@ -7,7 +7,9 @@ CI_FUNCTION  ?= lock,design,bench,mutants
 CI_STEPS     := model-selftest function-mci_part function-mci_top \
                 flow-mci_part checker-selftest synth-early-mci_top
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The steps are pattern and plain rules on FORCE; make applies no pattern
+# rule to a phony target, which would skip a step without a word
+.PHONY: ci
 
 # Every step runs; the count closes the log and a single miss fails it
 ci:
@@ -26,21 +28,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-model-selftest:
+ci-model-selftest: FORCE
 	python3 model/test_model.py
 
-ci-function-%:
+ci-function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/$*_function
 
-ci-flow-mci_part:
+ci-flow-mci_part: FORCE
 	$(MAKE) flow-mci_part
 
-ci-checker-selftest:
+ci-checker-selftest: FORCE
 	$(MAKE) test-check-placement
 
 # The top is judged on its synthesized netlist, over the placed partition's
 # views
-ci-synth-early-mci_top:
+ci-synth-early-mci_top: FORCE
 	$(MAKE) placed-views-mci_part
 	$(MAKE) synth-mci_top
 	signoff run signoff/mci_top.toml -j $(THREADS) --early $(BUILD)/mci_top/synth/mci_top.v \
