@@ -21,4 +21,5 @@ in the last column.
    top, clock gates       placed        -22.2       -134.4       0         n/a       n/a    131,317 die      top_place.rst
    workload bench         RTL           n/a         n/a          n/a       n/a       n/a    n/a              workload_throughput.rst
    top size               synthesis     +2 (est.)   n/a          n/a       n/a       n/a    56,760 cells     top_size_clock_gating.rst
+   scan flush, 20 chains  netlists      n/a         n/a          n/a       n/a       n/a    n/a              scan_flush.rst
    =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
