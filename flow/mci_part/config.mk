@@ -65,6 +65,16 @@ export MCI_BANKS_A         = u_cache_a.*
 export MCI_BANKS_B         = u_cache_b.*
 export MCI_BANK_CHANNEL    = 14
 
+# Banks in a column stand two rows apart. Abutted, the router could not
+# reach the pin 48 nm above a bank's south edge (rd_out[0]) without
+# breaking M4 spacing to the bank below, and left 21 violations.
+export MCI_BANK_GAP = 0.54
+
+# Logic is kept out of the north end of each gap between bank columns,
+# where global routing overflowed
+export POST_MACRO_PLACE_TCL = $(MCI_FLOW)/channel_mouths.tcl
+export MCI_MOUTH_DEPTH      = 6
+
 # One micron of keep-out round every bank, rows included
 export MACRO_PLACE_HALO  = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -91,3 +101,47 @@ export MCI_SCAN_CHAINS               = clk_core:0 clk_core:1 clk_core:2 clk_core
 # the datapath toward the pins and channels and leaves each bin room for
 # the clock tree and hold buffers
 export PLACE_DENSITY = 0.60
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Sinks at the slow corner are held to 70 ps so that the typical corner
+# stays under the kit's 60 ps clock-pin limit. Skew is bounded, or the tree
+# builder spends it on timing and port registers leave the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 70 -max_skew 30
+
+# Banks come off the clock before the tree and are fed from the register
+# tree after it, two levels above the nearest leaf, by a buffer each.
+# The SDC is then read again so that port delays follow the mean arrival,
+# scan_en gets a port buffer, and timing is repaired in the hook.
+export PRE_CTS_TCL            = $(MCI_COMMON)/cts_prepare.tcl
+export POST_CTS_TCL           = $(MCI_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MCI_SDC                = $(SDC_FILE)
+export MCI_MACRO_CLOCK_LEVELS = 2
+export MCI_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export MCI_PORT_BUFFER        = BUFx4_ASAP7_75t_R
+
+# Flat timing at the top reads a block's hold some 6 ps worse than it does
+# alone, and the banks ask for 50 ps of hold at every corner. Extraction
+# read the adder chains in u_raster and u_blend up to 24 ps slower than the
+# global routes did, so setup repair keeps 20 ps in hand.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 20
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_reserve.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MCI_COMMON)/grt_reroute.tcl
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+# The stock report reads the SPEF for one corner only; the hook reads it for
+# each and writes setup, hold, skew and slew by corner
+export POST_FINAL_REPORT_TCL = $(MCI_COMMON)/final_corners.tcl

@@ -37,6 +37,7 @@ set master  [[ord::get_db] findMaster fakeram7_128x64]
 set width   [expr {[$master getWidth] / double($dbu)}]
 set height  [expr {[$master getHeight] / double($dbu)}]
 set channel $::env(MCI_BANK_CHANNEL)
+set gap     $::env(MCI_BANK_GAP)
 
 # =============================================================================
 # Columns
@@ -60,7 +61,7 @@ foreach pattern [list $::env(MCI_BANKS_A) $::env(MCI_BANKS_B)] first_column {0 2
   set index 0
   foreach inst [cache_banks $block $pattern] {
     lassign [lindex $columns [expr {$first_column + $index / 4}]] x orient
-    set y [expr {$core_south + ($index % 4) * $height}]
+    set y [expr {$core_south + ($index % 4) * ($height + $gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     incr index
   }

@@ -1,0 +1,189 @@
+# -----------------------------------------------------------------------------
+# cts_repair.tcl  Macro clocks on the tree, port budgets, repair
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock network queries
+# =============================================================================
+
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Port behind a net through buffers and inverters, with the inversion count;
+# a clock gate or any other cell ends the walk with no port
+proc tree_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver [tree_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^INV} $cell]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $cell]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# =============================================================================
+# Macro clock pins onto the register tree
+# =============================================================================
+
+# Leaf nets of the tree that reach each clock port through buffers and an
+# even number of inverters, so ungated and in phase; only buffered leaves,
+# whose input net is in phase too
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  set driver [tree_driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![drives_registers $net]} {
+    continue
+  }
+  set root [tree_root $net]
+  if {[llength $root] == 2 && [lindex $root 1] % 2 == 0} {
+    dict lappend leaves [lindex $root 0] [list [$driver getInst] {*}[iterm_center $driver]]
+  }
+}
+
+# Each macro clock pin gets a small buffer of its own, fed
+# MCI_MACRO_CLOCK_LEVELS buffers above the nearest leaf, so that the banks
+# are clocked early and their 50 ps hold checks need few hold buffers. The
+# buffer stands at the feed's driver: placed beside the bank, its long feed
+# wire slowed a tree buffer by 80 ps and broke the port skew limit.
+set levels [expr {[info exists ::env(MCI_MACRO_CLOCK_LEVELS)] ? $::env(MCI_MACRO_CLOCK_LEVELS) : 0}]
+set report {}
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm port
+  set inst [$iterm getInst]
+  if {![dict exists $leaves $port]} {
+    error "cts_repair: no leaf of the $port tree for [$inst getName]"
+  }
+  lassign [iterm_center $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $port] {
+    lassign $leaf buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [tree_driver $feed]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $iterm connect $feed
+  lassign [iterm_center [tree_driver $feed]] feed_x feed_y
+  insert_buffer -buffer_cell $::env(MCI_MACRO_CLOCK_BUFFER) \
+    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
+    -buffer_name macro_clkbuf -net_name macro_clknet
+  lappend report [format "%-32s %-28s %-28s %6.1f um" [$inst getName] [$best getName] \
+    [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+utl::info FLW 911 "Macro clocks: [llength $report] clock pins buffered from the register tree."
+
+# =============================================================================
+# Port budgets against the built tree
+# =============================================================================
+
+# The SDC measures port delays from the mean register arrival once the tree
+# is marked built; SDC_FILE is unset by this stage, so MCI_SDC names it
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(MCI_SDC)
+set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+
+# The functional SDC holds scan_en at 0, which hides its net from buffering
+# and repair, and shift-mode hold at SE then failed at sign-off. The flow
+# times it for hold from here on. Its setup is left to shift mode, because
+# the functional link budget made the early-clocked clock gates miss by
+# 35 ps on a path that never toggles in functional mode.
+set scan_enable [get_ports $::env(MCI_SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+set_false_path -setup -from $scan_enable
+insert_buffer -net [get_nets -of_objects $scan_enable] -buffer_cell $::env(MCI_PORT_BUFFER) \
+  -buffer_name scan_enable_port -net_name scan_enable_port
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set file [open $::env(REPORTS_DIR)/4_cts_repaired.rpt w]
+puts $file "macro                            leaf buffer                  feed net                     distance"
+foreach line $report {
+  puts $file $line
+}
+close $file
+
+set rpt $::env(REPORTS_DIR)/4_cts_repaired.rpt
+report_worst_slack -max                                   >> $rpt
+report_worst_slack -min                                   >> $rpt
+report_tns -max                                           >> $rpt
+report_tns -min                                           >> $rpt
+report_check_types -max_delay -min_delay -corner slow     >> $rpt
+report_check_types -max_delay -min_delay -corner fast     >> $rpt
+report_clock_skew -setup                                  >> $rpt
+report_clock_skew -hold                                   >> $rpt
+report_clock_latency                                      >> $rpt
+report_check_types -max_slew -max_capacitance -violators  >> $rpt

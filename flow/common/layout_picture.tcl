@@ -1,0 +1,19 @@
+# -----------------------------------------------------------------------------
+# layout_picture.tcl  Routed layout picture from a DEF
+# -----------------------------------------------------------------------------
+
+foreach lef $::env(MCI_PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(MCI_PICTURE_DEF)
+
+# Cells, banks, clock nets and the upper straps; the signal wiring on every
+# layer would hide the rest at this size
+set options {}
+foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option [list Nets/Signal false]
+lappend options -display_option [list Nets/Clock true]
+
+save_image -resolution $::env(MCI_PICTURE_RESOLUTION) {*}$options $::env(MCI_PICTURE)
