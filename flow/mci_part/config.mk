@@ -43,12 +43,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 # Floorplan
 # =============================================================================
 
-# The width holds four bank columns and two 14 um channels. The height sets
-# 54 % at placement: the synthesized cells (4,434 um2) become 5,180 um2 with
-# scan flops, port buffers and repair, and with 94 um2 of taps and the banks
-# (5,778 um2) they fill 10,959 of the 116.64 x 173.88 um core.
-export DIE_AREA  = 0 0 118.80 176.04
-export CORE_AREA = 1.08 1.08 117.72 174.96
+# The core is sized for 54 % with the routed cells: 32,262 synthesized
+# cells filled 12,108 um2 with banks and taps after routing (59.7 % of the
+# first 116.64 x 173.88 um core), so the core is 127.44 x 174.42 um, about
+# 52 % at placement and 54.5 % routed. The extra width goes to the logic
+# between the two reference caches, which keeps the top near 2:1.
+export DIE_AREA  = 0 0 129.60 176.58
+export CORE_AREA = 1.08 1.08 128.52 175.50
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -43,8 +43,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 # A row of four partitions, the strip to the north and the fabric corridor
 # to the south; the height follows the partition's placed height
-export DIE_AREA  = 0 0 504 260.55
-export CORE_AREA = 2.16 2.16 501.84 258.39
+export DIE_AREA  = 0 0 547.56 261.09
+export CORE_AREA = 2.16 2.16 545.40 258.93
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
