@@ -208,3 +208,30 @@ The following items failed or were not checked.
 * After the whole run, ``make final-mci_part`` streamed the GDS again from
   the same DEF (equal checksum). DRC and LVS were run once more on that GDS
   (``build/flowpart2/so_gds``).
+
+Resized die
+===========
+
+The throughput changes grew the partition from 28,137 to 32,262 cells, so
+the first die (118.80 x 176.04 um) held it at 57.4 % placed and 59.7 %
+routed, over the 54 % target. The die was widened to 129.60 x 176.58 um
+and the whole flow rerun from the floorplan.
+
+.. table:: Partition before and after the resize (SS unless stated)
+
+   ==========================  ==================  ==================
+   Figure                      118.80 x 176.04     129.60 x 176.58
+   ==========================  ==================  ==================
+   utilization placed          57.4 %              52.4 %
+   utilization routed          59.7 %              54 %
+   setup after placement       n/a                 +9.3 ps
+   setup routed, SS            +33.9 ps            +42.3 ps
+   hold routed, SS and FF      +14.8, +8.8 ps      +8.8, +8.5 ps
+   global route edges over     1                   5
+   router violations           0                   0
+   SLVT share placed           7.7 % routed        9.0 %
+   ==========================  ==================  ==================
+
+The five global-route edges over capacity sit beside the banks, as before;
+detailed routing finished with no violation. A whole sign-off run of the
+resized layout follows with ``--record``.
