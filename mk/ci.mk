@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 CI_OUT       ?= $(BUILD)/ci
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 CI_STEPS     := model-selftest function-mci_part function-mci_top \
                 flow-mci_part checker-selftest synth-early-mci_top
 
