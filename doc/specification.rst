@@ -704,7 +704,7 @@ reached. The figures below are the floorplan as built now.
    ==================  ==========================  =============================================
    north strip         full width, about 60 um     top logic, node store, write buffers, fill
                                                    broadcast and link wiring
-   partition row       four of 118.80 x 176.04 um  ``u_part0`` to ``u_part3``, pins on their
+   partition row       four of 129.60 x 176.58 um  ``u_part0`` to ``u_part3``, pins on their
                                                    north edges
    fabric corridor     full width, 16.2 um         pass-through stations at one and two thirds
    ==================  ==========================  =============================================
@@ -717,33 +717,33 @@ two channels of 14 um, each between a facing pair (FN beside N) that holds
 that reference's texel select. Reference A takes the west pair of columns
 and B the east pair, with the banks at the south and the raster, address,
 conflict and blend stages in the north part near the pins. The die is
-118.80 x 176.04 um with a core of 116.64 x 173.88 um.
+129.60 x 176.58 um with a core of 127.44 x 174.42 um.
 
-The height was set for 54 % utilization from the planned size, as counted
-below. The placed partition of the current RTL (32,262 cells) measures
-54.0 %.
+The first die (118.80 x 176.04 um) was sized for 54 % from the planned
+28,000 cells. The throughput changes grew the partition to 32,262 cells,
+which filled that core to 57.4 % at placement and 59.7 % after routing, so
+the die was widened. The extra width goes to the logic between the two
+reference caches and keeps the top near 2:1.
 
-.. table:: Partition utilization, planned
+.. table:: Partition utilization, measured (run mci_part_route)
 
    =========================================  ==============
    Item                                       Area (um2)
    =========================================  ==============
-   28,000 cells at about 0.185 um2, placed    5,180
-   16 banks                                   5,778
-   taps                                       94
-   total                                      about 11,050
-   core 116.64 x 173.88 um                    20,281
-   utilization                                about 54 %
+   cells, banks and taps after routing        about 12,000
+   core 127.44 x 174.42 um                    22,228
+   utilization after placement                52.4 %
+   utilization after routing                  54 %
    =========================================  ==============
 
 10.2 Top
 --------
 
-The four partitions and three channels of 8 um take 4 x 118.80 + 3 x 8 =
-499.2 um of the 499.68 um core width, which sets the die at 504 um. The
+The four partitions and three channels of 8 um take 4 x 129.60 + 3 x 8 =
+542.4 um of the 543.24 um core width, which sets the die at 547.56 um. The
 channels stay within the limit of 12 um. In height, the corridor (16.2 um),
-a 4 um gap, the partitions (176.04 um) and the strip (about 60 um) give a
-core of 256.23 um and a die of 260.55 um, 1.93 times as wide as it is tall.
+a 4 um gap, the partitions (176.58 um) and the strip (about 60 um) give a
+core of 256.77 um and a die of 261.09 um, 2.10 times as wide as it is tall.
 
 The strip carries all horizontal top-level wiring on M2, M4 and M6, because
 M7 is vertical and the partitions own M1 to M6 over their area. The node
@@ -773,8 +773,9 @@ The top's share at 0.7 V is 17.5 mV. The derivation below is an estimate,
 because the macro power figures are assumed.
 
 The macros draw 64 x 4 + 8 x 6 = 304 mW and the logic about 90 mW, so 0.4 W
-gives I = 0.57 A per rail. Over the 504 x 260.55 um die this is a current
-density J = 4.3 uA/um2. The top is fed at modelled bump sites on M9 at a
+gives I = 0.57 A per rail. Over the 547.56 x 261.09 um die this is a current
+density J = 4.0 uA/um2 (the estimate below keeps the 4.3 uA/um2 of the first,
+smaller outline, so it errs high). The top is fed at modelled bump sites on M9 at a
 pitch p in both directions, each site serving J p^2 per rail.
 
 The mesh drop is estimated in two stages. Current flows along M8 to the
