@@ -176,8 +176,10 @@ plan. SR-3 is not built yet. Its rule stands in the specification, section
      - The whole configuration is copied into ``clk_core`` registers at
        ``START`` through one handshake, and only ``rst_core_n`` clears the
        copy. A running frame continues unchanged through an APB reset or
-       later writes.
-     - reset_apb
+       later writes. The frame starts only if the request is still seen
+       three cycles after the copy, so an APB reset on the copy's edge
+       cannot start a frame from a partly cleared copy.
+     - reset_apb, reset_min
    * - SR-3
      - The ECO's write output budget is 888 x 0.48 - 27 = 400 ps from the
        clock edge at the port to the pin, and leaves nothing for clock
