@@ -2,7 +2,7 @@
 # top.mk  Top level picture and the flow in order
 # -----------------------------------------------------------------------------
 
-.PHONY: picture-mci_top flow-mci_top
+.PHONY: picture-mci_top flow-mci_top picture-routed-mci_top final-mci_top
 
 # Placed top as a PNG, from its DEF, in openroad without a display
 picture-mci_top: FORCE
@@ -28,3 +28,26 @@ flow-mci_top:
 	$(MAKE) picture-mci_top
 	$(MAKE) test-scan-check-mci_top
 	$(MAKE) early-mci_top
+
+# Routed top as a PNG, small enough for the run record
+picture-routed-mci_top: FORCE
+	@mkdir -p $(BUILD)/flowtop2
+	QT_QPA_PLATFORM=offscreen \
+	MCI_PICTURE_DEF=$(BUILD)/mci_top/mci_top.def \
+	MCI_PICTURE_LEFS="$(call level_lefs,mci_top)" \
+	MCI_PICTURE=$(BUILD)/flowtop2/mci_top_layout.png \
+	MCI_PICTURE_RESOLUTION=0.6 \
+	openroad -no_init -exit flow/common/layout_picture.tcl > $(BUILD)/flowtop2/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/flowtop2/picture.log; exit 1)
+
+# Synthesis to GDS, the sign-off files, the picture and the run times, then
+# the checks of the routed top and the flat timing over the partitions. The
+# checks come last and all run, so that a miss stops none of the files.
+final-mci_top:
+	$(MAKE) synth-mci_top
+	$(MAKE) layout-mci_top LAYOUT_STAGE=finish
+	$(MAKE) export-mci_top
+	$(MAKE) export-final-mci_top
+	$(MAKE) picture-routed-mci_top
+	$(MAKE) stage-times-mci_top
+	$(MAKE) -k check-route-mci_top flat-timing-mci_top

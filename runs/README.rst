@@ -12,16 +12,17 @@ in the last column.
 
 .. table:: Runs
 
-   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
-   Run                    Stage         WNS (ps)    TNS (ps)     Hold      Overflow  DRC    Area (um2)       Record
-   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
-   partition, first       placed        0           0            -1.6 FF   n/a       n/a    20,913 die       part_place.rst
-   top, first             placed        -1,030      n/a          n/a       n/a       n/a    131,317 die      top_place.rst
-   partition, routed      GDS           +34.1       0            +9.4 FF   1 edge    0      20,913 die       mci_part_route.rst
-   top, clock gates       placed        -22.2       -134.4       0         n/a       n/a    131,317 die      top_place.rst
-   partition, resized     GDS           +42.3       0            +8.5 FF   5 edges   0      22,885 die       mci_part_route.rst
-   partition sign-off     GDS           +47.1       0            +7.2      5 edges   0      22,885 die       mci_part_signoff.rst
-   workload bench         RTL           n/a         n/a          n/a       n/a       n/a    n/a              workload_throughput.rst
-   top size               synthesis     +2 (est.)   n/a          n/a       n/a       n/a    56,760 cells     top_size_clock_gating.rst
-   scan flush, 20 chains  netlists      n/a         n/a          n/a       n/a       n/a    n/a              scan_flush.rst
-   =====================  ============  ==========  ===========  ========  ========  =====  ===============  ==========================
+   =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
+   Run                    Stage         WNS (ps)    TNS (ps)     Hold      Overflow    DRC    Area (um2)       Record
+   =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
+   partition, first       placed        0           0            -1.6 FF   n/a         n/a    20,913 die       part_place.rst
+   top, first             placed        -1,030      n/a          n/a       n/a         n/a    131,317 die      top_place.rst
+   partition, routed      GDS           +34.1       0            +9.4 FF   1 edge      0      20,913 die       mci_part_route.rst
+   top, clock gates       placed        -22.2       -134.4       0         n/a         n/a    131,317 die      top_place.rst
+   partition, resized     GDS           +42.3       0            +8.5 FF   5 edges     0      22,885 die       mci_part_route.rst
+   partition sign-off     GDS           +47.1       0            +7.2      5 edges     0      22,885 die       mci_part_signoff.rst
+   workload bench         RTL           n/a         n/a          n/a       n/a         n/a    n/a              workload_throughput.rst
+   top size               synthesis     +2 (est.)   n/a          n/a       n/a         n/a    56,760 cells     top_size_clock_gating.rst
+   scan flush, 20 chains  netlists      n/a         n/a          n/a       n/a         n/a    n/a              scan_flush.rst
+   top, routed            GDS           +21.3       0            +10.4 FF  182 edges   0      159,521 die      mci_top_route.rst
+   =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

@@ -6,6 +6,11 @@ include  = "signoff/mci_top.limits.toml"
 design   = "designs/mci_top.json"
 patience = 2
 
+# The routed partition's views; an early run before the partition is
+# routed can take the placed ones with -D part_views=build/mci_top/part_views
+[vars]
+part_views = "build/mci_part/views"
+
 [files]
 synth = "build/mci_top/synth/mci_top.v"
 def   = "build/mci_top/mci_top.def"
@@ -25,13 +30,13 @@ model = ["sim/fakeram_256x64.sv"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
-# Hardened partition, placed four times; its views are written from its own
-# layout, one corner a session
+# Hardened partition, placed four times; its views are written from its
+# routed layout, one corner a session
 [[macro]]
 name = "mci_part"
-lef  = "build/mci_top/part_views/mci_part.lef"
+lef  = "$part_views/mci_part.lef"
 gds  = "build/mci_part/mci_part.gds"
-lib  = { slow = "build/mci_top/part_views/mci_part_slow.lib", typical = "build/mci_top/part_views/mci_part_typical.lib", fast = "build/mci_top/part_views/mci_part_fast.lib" }
+lib  = { slow = "$part_views/mci_part_slow.lib", typical = "$part_views/mci_part_typical.lib", fast = "$part_views/mci_part_fast.lib" }
 
 # =============================================================================
 # Modes
@@ -156,8 +161,8 @@ reason = "scan flops replace the functional ones after the floorplan, and the ch
 # =============================================================================
 
 # Modelled bumps on a 40 um grid per rail over the M9 straps, VSS half a
-# pitch from VDD in both directions. Three points 6 um apart stand for each
-# bump's 16 um pad on its strap.
+# pitch from VDD in both directions, up to the die's north edge. Three
+# points 6 um apart stand for each bump's 16 um pad on its strap.
 [power]
 sources.VDD = [
   ["M9", 39.36, 21.0], ["M9", 39.36, 27.0], ["M9", 39.36, 33.0],
@@ -166,72 +171,84 @@ sources.VDD = [
   ["M9", 39.36, 141.0], ["M9", 39.36, 147.0], ["M9", 39.36, 153.0],
   ["M9", 39.36, 181.0], ["M9", 39.36, 187.0], ["M9", 39.36, 193.0],
   ["M9", 39.36, 221.0], ["M9", 39.36, 227.0], ["M9", 39.36, 233.0],
+  ["M9", 39.36, 261.0], ["M9", 39.36, 267.0], ["M9", 39.36, 273.0],
   ["M9", 79.36, 21.0], ["M9", 79.36, 27.0], ["M9", 79.36, 33.0],
   ["M9", 79.36, 61.0], ["M9", 79.36, 67.0], ["M9", 79.36, 73.0],
   ["M9", 79.36, 101.0], ["M9", 79.36, 107.0], ["M9", 79.36, 113.0],
   ["M9", 79.36, 141.0], ["M9", 79.36, 147.0], ["M9", 79.36, 153.0],
   ["M9", 79.36, 181.0], ["M9", 79.36, 187.0], ["M9", 79.36, 193.0],
   ["M9", 79.36, 221.0], ["M9", 79.36, 227.0], ["M9", 79.36, 233.0],
+  ["M9", 79.36, 261.0], ["M9", 79.36, 267.0], ["M9", 79.36, 273.0],
   ["M9", 119.36, 21.0], ["M9", 119.36, 27.0], ["M9", 119.36, 33.0],
   ["M9", 119.36, 61.0], ["M9", 119.36, 67.0], ["M9", 119.36, 73.0],
   ["M9", 119.36, 101.0], ["M9", 119.36, 107.0], ["M9", 119.36, 113.0],
   ["M9", 119.36, 141.0], ["M9", 119.36, 147.0], ["M9", 119.36, 153.0],
   ["M9", 119.36, 181.0], ["M9", 119.36, 187.0], ["M9", 119.36, 193.0],
   ["M9", 119.36, 221.0], ["M9", 119.36, 227.0], ["M9", 119.36, 233.0],
+  ["M9", 119.36, 261.0], ["M9", 119.36, 267.0], ["M9", 119.36, 273.0],
   ["M9", 159.36, 21.0], ["M9", 159.36, 27.0], ["M9", 159.36, 33.0],
   ["M9", 159.36, 61.0], ["M9", 159.36, 67.0], ["M9", 159.36, 73.0],
   ["M9", 159.36, 101.0], ["M9", 159.36, 107.0], ["M9", 159.36, 113.0],
   ["M9", 159.36, 141.0], ["M9", 159.36, 147.0], ["M9", 159.36, 153.0],
   ["M9", 159.36, 181.0], ["M9", 159.36, 187.0], ["M9", 159.36, 193.0],
   ["M9", 159.36, 221.0], ["M9", 159.36, 227.0], ["M9", 159.36, 233.0],
+  ["M9", 159.36, 261.0], ["M9", 159.36, 267.0], ["M9", 159.36, 273.0],
   ["M9", 199.36, 21.0], ["M9", 199.36, 27.0], ["M9", 199.36, 33.0],
   ["M9", 199.36, 61.0], ["M9", 199.36, 67.0], ["M9", 199.36, 73.0],
   ["M9", 199.36, 101.0], ["M9", 199.36, 107.0], ["M9", 199.36, 113.0],
   ["M9", 199.36, 141.0], ["M9", 199.36, 147.0], ["M9", 199.36, 153.0],
   ["M9", 199.36, 181.0], ["M9", 199.36, 187.0], ["M9", 199.36, 193.0],
   ["M9", 199.36, 221.0], ["M9", 199.36, 227.0], ["M9", 199.36, 233.0],
+  ["M9", 199.36, 261.0], ["M9", 199.36, 267.0], ["M9", 199.36, 273.0],
   ["M9", 239.36, 21.0], ["M9", 239.36, 27.0], ["M9", 239.36, 33.0],
   ["M9", 239.36, 61.0], ["M9", 239.36, 67.0], ["M9", 239.36, 73.0],
   ["M9", 239.36, 101.0], ["M9", 239.36, 107.0], ["M9", 239.36, 113.0],
   ["M9", 239.36, 141.0], ["M9", 239.36, 147.0], ["M9", 239.36, 153.0],
   ["M9", 239.36, 181.0], ["M9", 239.36, 187.0], ["M9", 239.36, 193.0],
   ["M9", 239.36, 221.0], ["M9", 239.36, 227.0], ["M9", 239.36, 233.0],
+  ["M9", 239.36, 261.0], ["M9", 239.36, 267.0], ["M9", 239.36, 273.0],
   ["M9", 279.36, 21.0], ["M9", 279.36, 27.0], ["M9", 279.36, 33.0],
   ["M9", 279.36, 61.0], ["M9", 279.36, 67.0], ["M9", 279.36, 73.0],
   ["M9", 279.36, 101.0], ["M9", 279.36, 107.0], ["M9", 279.36, 113.0],
   ["M9", 279.36, 141.0], ["M9", 279.36, 147.0], ["M9", 279.36, 153.0],
   ["M9", 279.36, 181.0], ["M9", 279.36, 187.0], ["M9", 279.36, 193.0],
   ["M9", 279.36, 221.0], ["M9", 279.36, 227.0], ["M9", 279.36, 233.0],
+  ["M9", 279.36, 261.0], ["M9", 279.36, 267.0], ["M9", 279.36, 273.0],
   ["M9", 319.36, 21.0], ["M9", 319.36, 27.0], ["M9", 319.36, 33.0],
   ["M9", 319.36, 61.0], ["M9", 319.36, 67.0], ["M9", 319.36, 73.0],
   ["M9", 319.36, 101.0], ["M9", 319.36, 107.0], ["M9", 319.36, 113.0],
   ["M9", 319.36, 141.0], ["M9", 319.36, 147.0], ["M9", 319.36, 153.0],
   ["M9", 319.36, 181.0], ["M9", 319.36, 187.0], ["M9", 319.36, 193.0],
   ["M9", 319.36, 221.0], ["M9", 319.36, 227.0], ["M9", 319.36, 233.0],
+  ["M9", 319.36, 261.0], ["M9", 319.36, 267.0], ["M9", 319.36, 273.0],
   ["M9", 359.36, 21.0], ["M9", 359.36, 27.0], ["M9", 359.36, 33.0],
   ["M9", 359.36, 61.0], ["M9", 359.36, 67.0], ["M9", 359.36, 73.0],
   ["M9", 359.36, 101.0], ["M9", 359.36, 107.0], ["M9", 359.36, 113.0],
   ["M9", 359.36, 141.0], ["M9", 359.36, 147.0], ["M9", 359.36, 153.0],
   ["M9", 359.36, 181.0], ["M9", 359.36, 187.0], ["M9", 359.36, 193.0],
   ["M9", 359.36, 221.0], ["M9", 359.36, 227.0], ["M9", 359.36, 233.0],
+  ["M9", 359.36, 261.0], ["M9", 359.36, 267.0], ["M9", 359.36, 273.0],
   ["M9", 399.36, 21.0], ["M9", 399.36, 27.0], ["M9", 399.36, 33.0],
   ["M9", 399.36, 61.0], ["M9", 399.36, 67.0], ["M9", 399.36, 73.0],
   ["M9", 399.36, 101.0], ["M9", 399.36, 107.0], ["M9", 399.36, 113.0],
   ["M9", 399.36, 141.0], ["M9", 399.36, 147.0], ["M9", 399.36, 153.0],
   ["M9", 399.36, 181.0], ["M9", 399.36, 187.0], ["M9", 399.36, 193.0],
   ["M9", 399.36, 221.0], ["M9", 399.36, 227.0], ["M9", 399.36, 233.0],
+  ["M9", 399.36, 261.0], ["M9", 399.36, 267.0], ["M9", 399.36, 273.0],
   ["M9", 439.36, 21.0], ["M9", 439.36, 27.0], ["M9", 439.36, 33.0],
   ["M9", 439.36, 61.0], ["M9", 439.36, 67.0], ["M9", 439.36, 73.0],
   ["M9", 439.36, 101.0], ["M9", 439.36, 107.0], ["M9", 439.36, 113.0],
   ["M9", 439.36, 141.0], ["M9", 439.36, 147.0], ["M9", 439.36, 153.0],
   ["M9", 439.36, 181.0], ["M9", 439.36, 187.0], ["M9", 439.36, 193.0],
   ["M9", 439.36, 221.0], ["M9", 439.36, 227.0], ["M9", 439.36, 233.0],
+  ["M9", 439.36, 261.0], ["M9", 439.36, 267.0], ["M9", 439.36, 273.0],
   ["M9", 479.36, 21.0], ["M9", 479.36, 27.0], ["M9", 479.36, 33.0],
   ["M9", 479.36, 61.0], ["M9", 479.36, 67.0], ["M9", 479.36, 73.0],
   ["M9", 479.36, 101.0], ["M9", 479.36, 107.0], ["M9", 479.36, 113.0],
   ["M9", 479.36, 141.0], ["M9", 479.36, 147.0], ["M9", 479.36, 153.0],
   ["M9", 479.36, 181.0], ["M9", 479.36, 187.0], ["M9", 479.36, 193.0],
-  ["M9", 479.36, 221.0], ["M9", 479.36, 227.0], ["M9", 479.36, 233.0]
+  ["M9", 479.36, 221.0], ["M9", 479.36, 227.0], ["M9", 479.36, 233.0],
+  ["M9", 479.36, 261.0], ["M9", 479.36, 267.0], ["M9", 479.36, 273.0]
 ]
 sources.VSS = [
   ["M9", 19.36, 41.0], ["M9", 19.36, 47.0], ["M9", 19.36, 53.0],

@@ -16,10 +16,23 @@ set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers. Their clock pins are taken off here and hung on
-# the register tree once it is built (cts_repair.tcl).
+# the register tree once it is built (cts_repair.tcl). MCI_MACRO_CLOCK_MASTERS
+# narrows this to some masters. A hardened block left on the clock is
+# balanced by the tree builder against the insertion delay of its view.
+set masters [expr {[info exists ::env(MCI_MACRO_CLOCK_MASTERS)] ? $::env(MCI_MACRO_CLOCK_MASTERS) : "*"}]
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set listed 0
+  foreach pattern $masters {
+    if {[string match $pattern [$master getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
     continue
   }
   foreach iterm [$inst getITerms] {

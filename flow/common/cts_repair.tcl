@@ -153,6 +153,14 @@ set_false_path -setup -from $scan_enable
 insert_buffer -net [get_nets -of_objects $scan_enable] -buffer_cell $::env(MCI_PORT_BUFFER) \
   -buffer_name scan_enable_port -net_name scan_enable_port
 
+# Where MCI_TEST_MODE names a test mode port, its case analysis is lifted
+# as well. Held at 0 it hides the reset ports' paths through the scan
+# bypasses of the reset synchronizers, which shift mode bounds by the
+# asynchronous inputs' limit.
+if {[info exists ::env(MCI_TEST_MODE)]} {
+  unset_case_analysis [get_ports $::env(MCI_TEST_MODE)]
+}
+
 # =============================================================================
 # Repair
 # =============================================================================

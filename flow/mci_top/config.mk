@@ -21,8 +21,8 @@ export SDC_FILE = $(MCI_ROOT)/constraints/mci_top_func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 
-# The partition's abstract and timing views come from its own layout
-MCI_PART_VIEWS ?= $(MCI_ROOT)/build/mci_top/part_views
+# The partition's abstract and timing views come from its routed layout
+MCI_PART_VIEWS ?= $(MCI_ROOT)/build/mci_part/views
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(MCI_PART_VIEWS)/mci_part.lef
@@ -42,9 +42,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 # =============================================================================
 
 # A row of four partitions, the strip to the north and the fabric corridor
-# to the south; the height follows the partition's placed height
-export DIE_AREA  = 0 0 547.56 261.09
-export CORE_AREA = 2.16 2.16 545.40 258.93
+# to the south. The strip is 90 um tall. At 60 um the global route
+# overflowed on 88,000 gcell edges, mostly horizontal, where the node store
+# and write buffers block M2 to M4 and the ECO band blocks M6, and the
+# strip's horizontal wiring (956,000 um of half-perimeter) matched its
+# derated tracks.
+export DIE_AREA  = 0 0 547.56 291.33
+export CORE_AREA = 2.16 2.16 545.40 289.17
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -109,6 +113,59 @@ export MCI_SYNC_FIRST    = *stage1*
 export MCI_SPARE_CELL     = BUFx6f_ASAP7_75t_R
 export MCI_SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 
-# The strip holds all of the top's own logic, about 40 % of its rows before
-# the clock tree and repair
-export PLACE_DENSITY = 0.70
+# The strip holds all of the top's own logic. At 0.70 the write lanes were
+# packed to 90 to 98 % once the tree, repair and hold buffers were in, and
+# 259 gcell edges there ended one track over the global route's reserve.
+export PLACE_DENSITY = 0.60
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Sinks are held to 70 ps at the slow corner so that register clock pins
+# stay under the kit's 60 ps at typical. Skew is bounded, or the tree
+# builder spends it on timing and port registers leave the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 70 -max_skew 30
+
+# The strip SRAMs come off the clock before the tree and are fed from the
+# register tree after it. The partitions stay on, so the tree builder
+# balances their clock pins against the insertion delay in their views.
+# The reset bypasses get their own feed from the ports before the tree.
+export PRE_CTS_TCL             = $(MCI_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL            = $(MCI_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export MCI_SDC                 = $(SDC_FILE)
+export MCI_MACRO_CLOCK_MASTERS = fakeram_256x64
+export MCI_MACRO_CLOCK_LEVELS  = 2
+export MCI_MACRO_CLOCK_BUFFER  = BUFx4_ASAP7_75t_R
+export MCI_PORT_BUFFER         = BUFx4_ASAP7_75t_R
+export MCI_RESET_PORTS         = rst_core_n rst_apb_n
+export MCI_RESET_BYPASS        = u_rst_*.u_bypass
+export MCI_RESET_BUFFER        = BUFx4_ASAP7_75t_R
+export MCI_TEST_MODE           = scan_mode
+
+# Extraction took up to 12 ps off the hold slack of the global routes (scan
+# inputs in u_write at FF), and setup after extraction can read up to 24 ps
+# worse than on the global routes
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 20
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MCI_FLOW)/global_route.tcl
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+# The partition's GDS goes into the merge, and the fakeram cells stay empty
+export ADDITIONAL_GDS = $(MCI_ROOT)/build/mci_part/mci_part.gds
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report
+export PRE_FINAL_REPORT_TCL  = $(MCI_FLOW)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(MCI_COMMON)/final_corners.tcl

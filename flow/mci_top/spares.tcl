@@ -45,16 +45,21 @@ set per_lane  [expr {($count + $lanes - 1) / $lanes}]
 set lane_step [expr {($north - $south) / $lanes}]
 set step      [expr {($east - $write_east) / $per_lane}]
 
+# A group of eight never straddles two lanes. With 151 spares a lane, the
+# last group of each lane had its tie 245 um from three of its buffers,
+# whose inputs then broke the 320 ps slew limit.
 set tie_nets {}
+set groups   0
 for {set index 0} {$index < $count} {incr index} {
   set lane [expr {$index / $per_lane}]
   set slot [expr {$index % $per_lane}]
   set y [expr {[$core yMin] + (($south + $lane * $lane_step - [$core yMin]) / $row_height) * $row_height}]
   set x [expr {[$core xMin] + (($write_east + $slot * $step - [$core xMin]) / $site_width) * $site_width}]
 
-  if {$index % 8 == 0} {
-    set tie_inst [odb::dbInst_create $block $tie spare_tie_[expr {$index / 8}]]
-    set tie_net  [odb::dbNet_create $block spare_tie_net_[expr {$index / 8}]]
+  if {$slot % 8 == 0} {
+    set tie_inst [odb::dbInst_create $block $tie spare_tie_$groups]
+    set tie_net  [odb::dbNet_create $block spare_tie_net_$groups]
+    incr groups
     [$tie_inst findITerm L] connect $tie_net
     lappend tie_nets $tie_net
     $tie_inst setLocation [expr {$x - 4 * $site_width}] $y
@@ -72,4 +77,4 @@ global_connect
 foreach net $tie_nets {
   $net setDoNotTouch 1
 }
-utl::info FLW 931 "Spares: $count buffers and [expr {($count + 7) / 8}] ties along the ECO band"
+utl::info FLW 931 "Spares: $count buffers and $groups ties along the ECO band"
