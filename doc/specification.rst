@@ -702,7 +702,7 @@ reached. The figures below are the floorplan as built now.
    ==================  ==========================  =============================================
    Region              Place                       Contents
    ==================  ==========================  =============================================
-   north strip         full width, about 60 um     top logic, node store, write buffers, fill
+   north strip         full width, about 90 um     top logic, node store, write buffers, fill
                                                    broadcast and link wiring
    partition row       four of 129.60 x 176.58 um  ``u_part0`` to ``u_part3``, pins on their
                                                    north edges
@@ -742,8 +742,11 @@ reference caches and keeps the top near 2:1.
 The four partitions and three channels of 8 um take 4 x 129.60 + 3 x 8 =
 542.4 um of the 543.24 um core width, which sets the die at 547.56 um. The
 channels stay within the limit of 12 um. In height, the corridor (16.2 um),
-a 4 um gap, the partitions (176.58 um) and the strip (about 60 um) give a
-core of 256.77 um and a die of 261.09 um, 2.10 times as wide as it is tall.
+a 4 um gap, the partitions (176.58 um) and the strip (about 90 um) give a
+die of 291.33 um, 1.88 times as wide as it is tall. A strip of 60 um did not
+route: the SRAMs and the ECO's M6 band leave too few horizontal tracks
+there, and global routing overflowed on 88,236 gcell edges (run
+mci_top_route).
 
 The strip carries all horizontal top-level wiring on M2, M4 and M6, because
 M7 is vertical and the partitions own M1 to M6 over their area. The node
@@ -773,8 +776,8 @@ The top's share at 0.7 V is 17.5 mV. The derivation below is an estimate,
 because the macro power figures are assumed.
 
 The macros draw 64 x 4 + 8 x 6 = 304 mW and the logic about 90 mW, so 0.4 W
-gives I = 0.57 A per rail. Over the 547.56 x 261.09 um die this is a current
-density J = 4.0 uA/um2 (the estimate below keeps the 4.3 uA/um2 of the first,
+gives I = 0.57 A per rail. Over the 547.56 x 291.33 um die this is a current
+density J = 3.6 uA/um2 (the estimate below keeps the 4.3 uA/um2 of the first,
 smaller outline, so it errs high). The top is fed at modelled bump sites on M9 at a
 pitch p in both directions, each site serving J p^2 per rail.
 
