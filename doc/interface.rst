@@ -221,7 +221,7 @@ fill read interface at the interconnect.
    Port               Dir    Width  Function
    =================  =====  =====  ==============================================
    ``apb_psel``       in     1      select
-   ``apb_penable``    in     1      access phase; not read (below)
+   ``apb_penable``    in     1      access phase
    ``apb_pwrite``     in     1      write
    ``apb_paddr``      in     12     byte address, bits 1:0 ignored
    ``apb_pwdata``     in     32     write data
@@ -230,12 +230,15 @@ fill read interface at the interconnect.
    ``apb_pslverr``    out    1      access failed, 1 only with ``apb_pready``
    =================  =====  =====  ==============================================
 
-The slave decodes an access in its setup phase, from ``apb_psel``, and
-raises ``apb_pready`` in the first cycle of the access phase at the earliest.
-APB follows every setup phase with an access phase, so ``apb_penable``
-carries nothing that the slave uses, and it is not read. A master must keep
-``apb_psel`` and the address, control and write data steady until
-``apb_pready``, as APB requires.
+The slave decodes a transfer in the first cycle of its access phase
+(``apb_psel`` and ``apb_penable`` both high) and raises ``apb_pready`` one
+cycle later at the earliest, so every transfer has at least one wait
+state. A transfer completes in the access phase, in the cycle where
+``apb_psel``, ``apb_penable`` and ``apb_pready`` are all high. ``apb_psel``
+may stay high between back-to-back transfers, because the setup phase of
+the next transfer has ``apb_penable`` low. A master must keep ``apb_psel``
+and the address, control and write data steady until ``apb_pready``, as
+APB requires.
 
 4.6 Pass-through (``clk_fab``)
 ------------------------------
@@ -380,7 +383,7 @@ trip grows by four ``clk_fab`` cycles.
 ===========
 
 The APB registers are 32 bits wide. Configuration registers sit in
-``clk_apb`` and take writes with no wait state. Core-side registers
+``clk_apb`` and answer with one wait state. Core-side registers
 (``CTRL.START``, ``STATUS`` and the counters) are reached through a
 handshake into ``clk_core``, which adds wait states, about 3 ``clk_apb``
 cycles. While ``rst_core_n`` is asserted (as seen through its synchronizer

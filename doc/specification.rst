@@ -339,11 +339,11 @@ and data valid flops and ``wr_bready`` follow the synchronized core reset.
 -----------------------------
 
 The register map is defined in the interface specification, section 7.
-Configuration registers sit in ``clk_apb``. An access is decoded in its
-setup phase, or in its access phase when the register logic has left reset
-only then, so no access completes while the logic is in reset.
-``apb_penable`` is not read: APB follows every setup phase with an access
-phase, and the answer never comes before the access phase. A write of 1
+Configuration registers sit in ``clk_apb``. An access is decoded in the
+first cycle of its access phase, when ``apb_psel`` and ``apb_penable`` are
+both high and the register logic is out of reset, and ``apb_pready`` rises
+a cycle later at the earliest. Configuration registers are written in that
+cycle. A write of 1
 to ``CTRL.START`` copies the whole configuration into ``clk_core``
 registers through one handshake, and the frame runs on that copy.
 
@@ -351,8 +351,8 @@ The core starts the frame three cycles after the copy, and only if the
 request is still seen then. An APB reset clears the registers and drops the
 request on one ``clk_apb`` edge, so a copy taken near it can be partly
 cleared, and the wait is longer than the synchronizer's delay. ``STOP`` is
-written in the setup phase, and a start always waits one cycle before its
-request rises, so ``STOP`` reaches the core ahead of the start. ``STOP``
+written when the access is decoded, and a start always waits one cycle
+before its request rises, so ``STOP`` reaches the core ahead of the start. ``STOP``
 halts new AR and AW requests, and ``IDLE`` reports when no read, write
 burst or write response is outstanding. ``apb_pslverr`` is driven only
 together with ``apb_pready``.

@@ -77,7 +77,7 @@ module mci_apb_regs (
 
   logic        ack_sync;
   logic [9:0]  word;
-  logic        setup_phase;
+  logic        access_start;
   logic        is_counter;
   logic        is_core_read;
   logic        is_start;
@@ -97,19 +97,19 @@ module mci_apb_regs (
   );
 
   // ---------------------------------------------------------------------------
-  // Address decode, setup phase
+  // Address decode, access phase
   // ---------------------------------------------------------------------------
 
   assign word         = apb_paddr[11:2];
-  // An access is decoded in its setup phase, or in its access phase when
-  // the register logic left reset only then
-  assign setup_phase  = apb_psel && !apb_pready && state == ACCESS_IDLE && rst_n;
+  // An access is decoded in the first cycle of its access phase, and
+  // apb_pready rises a cycle later at the earliest
+  assign access_start = apb_psel && apb_penable && !apb_pready && state == ACCESS_IDLE && rst_n;
   assign is_counter   = word >= INDEX_CLAMP_COUNT && word <= INDEX_FRAME_COUNT;
   assign is_mapped    = word <= INDEX_FRAME_COUNT;
   assign is_core_read = !apb_pwrite && (word == INDEX_STATUS || is_counter);
   assign is_start     = apb_pwrite && word == INDEX_CTRL && apb_pwdata[0];
   assign core_access  = is_core_read || is_start;
-  assign local_write  = setup_phase && apb_pwrite && is_mapped;
+  assign local_write  = access_start && apb_pwrite && is_mapped;
 
   always_comb begin
     local_rdata = 32'd0;
@@ -182,7 +182,7 @@ module mci_apb_regs (
 
   // A core-side access raises the request only after the acknowledge of the
   // previous one has fallen. A start always waits one cycle, so STOP, written
-  // in the setup phase, reaches the core a cycle ahead of it. While the core
+  // when the access is decoded, reaches the core a cycle ahead of it. While the core
   // is in reset, such an access ends at once with an error, and one in
   // progress is abandoned.
   always_comb begin
@@ -191,7 +191,7 @@ module mci_apb_regs (
     respond_data  = 32'd0;
     case (state)
       ACCESS_IDLE: begin
-        if (setup_phase) begin
+        if (access_start) begin
           if (!is_mapped) begin
             respond       = 1'b1;
             respond_error = 1'b1;
@@ -229,7 +229,7 @@ module mci_apb_regs (
     end else begin
       case (state)
         ACCESS_IDLE: begin
-          if (setup_phase && is_mapped && core_access && core_rst_n) begin
+          if (access_start && is_mapped && core_access && core_rst_n) begin
             core_start <= is_start;
             core_index <= word[3:0];
             if (ack_sync || is_start) begin
