@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=smoke",
+      "+test=apb_access",
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",

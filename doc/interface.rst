@@ -387,7 +387,7 @@ The APB registers are 32 bits wide. Configuration registers sit in
 (``CTRL.START``, ``STATUS`` and the counters) are reached through a
 handshake into ``clk_core``, which adds wait states, about 3 ``clk_apb``
 cycles. While ``rst_core_n`` is asserted (as seen through its synchronizer
-in ``clk_apb``), a core-side access completes at once with
+in ``clk_apb``), a core-side access completes after one wait state with
 ``apb_pslverr``, and a core-side access in progress is abandoned with
 ``apb_pslverr``. An access to an unmapped address completes with
 ``apb_pslverr`` and changes nothing. A write to a read-only register
