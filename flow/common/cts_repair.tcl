@@ -83,12 +83,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Each macro clock pin gets a small buffer of its own, fed
-# MCI_MACRO_CLOCK_LEVELS buffers above the nearest leaf, so that the banks
-# are clocked early and their 50 ps hold checks need few hold buffers. The
-# buffer stands at the feed's driver: placed beside the bank, its long feed
-# wire slowed a tree buffer by 80 ps and broke the port skew limit.
+# Each macro clock pin gets a buffer of its own, fed MCI_MACRO_CLOCK_LEVELS
+# buffers above the nearest leaf. A feed that high can stand 130 um from the
+# bank, and one BUFx4 at the feed left 200 ps of slew at the bank's pin,
+# while one beside the bank slowed the feed's tree buffer by 80 ps. So where
+# MCI_MACRO_CLOCK_DRIVER names a cell, that cell stands at the feed and
+# drives the long wire, and the pin's own buffer stands beside the bank.
 set levels [expr {[info exists ::env(MCI_MACRO_CLOCK_LEVELS)] ? $::env(MCI_MACRO_CLOCK_LEVELS) : 0}]
+set driver_cell [expr {[info exists ::env(MCI_MACRO_CLOCK_DRIVER)] ? $::env(MCI_MACRO_CLOCK_DRIVER) : ""}]
 set report {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm port
@@ -118,12 +120,24 @@ foreach entry $::macro_clock_pins {
   }
   $iterm connect $feed
   lassign [iterm_center [tree_driver $feed]] feed_x feed_y
-  insert_buffer -buffer_cell $::env(MCI_MACRO_CLOCK_BUFFER) \
-    -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
-    -buffer_name macro_clkbuf -net_name macro_clknet
-  lappend report [format "%-32s %-28s %-28s %6.1f um" [$inst getName] [$best getName] \
-    [$feed getName] [expr {$best_distance / double($dbu)}]]
+  set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+
+  if {$driver_cell eq ""} {
+    insert_buffer -buffer_cell $::env(MCI_MACRO_CLOCK_BUFFER) -load_pins $clock_pin \
+      -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
+      -buffer_name macro_clkbuf -net_name macro_clknet
+  } else {
+    insert_buffer -buffer_cell $::env(MCI_MACRO_CLOCK_BUFFER) -load_pins $clock_pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_clkbuf -net_name macro_clknet
+    set pin_buffer [[tree_driver [$iterm getNet]] getInst]
+    insert_buffer -buffer_cell $driver_cell -load_pins [get_pins [$pin_buffer getName]/A] \
+      -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
+      -buffer_name macro_clkdrv -net_name macro_clkwire
+  }
+  lappend report [format "%-32s %-28s %-28s %6.1f um %6.1f um" [$inst getName] [$best getName] \
+    [$feed getName] [expr {$best_distance / double($dbu)}] \
+    [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]]
 }
 utl::info FLW 911 "Macro clocks: [llength $report] clock pins buffered from the register tree."
 
@@ -219,7 +233,7 @@ estimate_parasitics -placement
 # =============================================================================
 
 set file [open $::env(REPORTS_DIR)/4_cts_repaired.rpt w]
-puts $file "macro                            leaf buffer                  feed net                     distance"
+puts $file "macro                            leaf buffer                  feed net                     to leaf   to feed"
 foreach line $report {
   puts $file $line
 }

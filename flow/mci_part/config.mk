@@ -114,15 +114,21 @@ export PLACE_DENSITY = 0.60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 55 -max_skew 30
 
 # Banks come off the clock before the tree and are fed from the register
-# tree after it, two levels above the nearest leaf, by a buffer each.
+# tree after it, one level above the nearest leaf. A BUFx12f at the feed
+# drives the wire to a second BUFx12f beside each bank's clock pin. One
+# BUFx4 at the feed left up to 200.8 ps of slew at the banks' pins at SS,
+# and a BUFx4 beside the bank 79 ps, against the 25 fF of the pin. Fed two
+# levels up, the banks were clocked 55 to 84 ps ahead of the registers that
+# they talk to.
 # The SDC is then read again so that port delays follow the mean arrival,
 # scan_en gets a port buffer, and timing is repaired in the hook.
 export PRE_CTS_TCL            = $(MCI_COMMON)/cts_prepare.tcl
 export POST_CTS_TCL           = $(MCI_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MCI_SDC                = $(SDC_FILE)
-export MCI_MACRO_CLOCK_LEVELS = 2
-export MCI_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+export MCI_MACRO_CLOCK_LEVELS = 1
+export MCI_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export MCI_MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
 export MCI_PORT_BUFFER        = BUFx4_ASAP7_75t_R
 
 # Flat timing at the top reads a block's hold some 6 ps worse than it does
