@@ -550,9 +550,21 @@ cycles after the last pair's bank reads issue, and the fourth column and the
 At a cell-row change the lead is lost. A partition takes 16 cells of a row
 at 1024 pixels, and its last cell puts line column c + 16 on the slot of
 column c, which the first cell of the next row needs. That cell waits for
-the release, and each partition drains at every cell-row change. Removing
-the drain would need a fifth slot column, which the cache size does not
-allow.
+the release, and each partition drains at every cell-row change, about 130
+cycles each in the workload run (389 to 464 cycles a partition over the
+frame's three changes).
+
+The release is not the whole of the drain. The first cell of a row needs two
+new line columns in each reference, about 34 lines against 17 for any
+other cell, and all four partitions start their rows together (section
+1.3), on a read port busy 84 % of the run. A trial that moved each line to
+slot column (c + r (N + 1)) mod 4 in cell row r, for N cells a partition
+row, so that the first cell of a row waits only for the row's second last
+cell, measured the same drain: the first cell's lines then waited for the
+read port instead of the release. Requesting the free rows of every column
+of a box before any held row, and eight runs per ARID in place of four,
+did not shorten it either. None of these is built, and the figures are in the
+run record of the sustained workload.
 
 7 Credits and buffers
 =====================
@@ -659,12 +671,18 @@ same run, and the table gives the figure after it.
    columns from the highest, free rows first, urgency rule   1.516
    ========================================================  ======
 
-The figure of 1.516 meets the target by 1 %, and it is marginal. Four other
-random meshes of the same size give 1.490 to 1.494, under 1.5. The fill
-read port is the limit. A cell needs about 35.6 lines against a budget of 32
-at 2 pixels per cycle, and the port was busy 84 % of the workload run. Each
-partition also drains at every cell-row change (section 6.2), and removing
-that would need a fifth slot column.
+The figure of 1.516 meets the target by 1 %, and it is marginal. Other
+meshes of the same size (``make throughput``, meshes from
+``model/gen_cases.py --sized``) give 1.480 to 1.514 for six workload meshes
+(seeds 21 to 26, mean 1.493), 1.627 and 1.649 for two pan meshes (seeds 31
+and 32), and 1.270 and 1.262 for two meshes with the largest vectors at six
+nodes and 20 clamped cells (seeds 41 and 42). The fill read port is the
+limit. A cell needs about 35.6 lines against a budget of 32 at 2 pixels per
+cycle, and the port was busy 84 % of the workload run. Each partition also
+drains at every cell-row change (section 6.2), and three trials on the slot
+mapping, the request order and the run lists left the figures within 0.04 of
+those above. The meshes with the largest vectors lose most of their cycles
+within the rows, around the clamped cells.
 
 9.2 Budgets
 -----------

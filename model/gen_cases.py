@@ -139,6 +139,20 @@ def edge_pan_mesh(width, height, rng):
     return mesh
 
 
+def pan_mesh(width, height, rng):
+    # One pan for the whole frame, up to 40 pixels across and 24 pixels down
+    # or up in reference A, the opposite in B, with +-2 quarter pixels of noise
+    mesh = Mesh(width, height)
+    motion_x = rng.randint(-160, 160)
+    motion_y = rng.randint(-96, 96)
+    for j in range(mesh.rows):
+        for i in range(mesh.columns):
+            mesh.set(i, j, vb=(motion_x + rng.randint(-2, 2), motion_y + rng.randint(-2, 2)),
+                     vf=(-motion_x + rng.randint(-2, 2), -motion_y + rng.randint(-2, 2)),
+                     conf=rng.randint(200, 255))
+    return mesh
+
+
 def bands_mesh(width, height, rng):
     # At PHASE 128 one quarter pixel of vector moves a node by 1/8 pixel.
     # Nodes of row 1 sit just inside or just outside a fit limit. Nodes of the
@@ -212,6 +226,29 @@ CASES = (
 )
 
 
+# Meshes of the workload's size, 1024 x 64 pixels at PHASE 96, for the
+# throughput runs of mk/throughput.mk. Each is written as KIND_SEED/workload,
+# so that the bench's workload run reads it with +cases=KIND_SEED.
+SIZED_MESHES = {
+    "workload": workload_mesh,
+    "pan":      pan_mesh,
+    "largest":  largest_vectors_mesh,
+}
+
+# The meshes whose figures runs/workload_throughput.rst records
+SIZED_DEFAULT = ("workload:21", "workload:22", "workload:23", "workload:24",
+                 "workload:25", "workload:26", "pan:31", "pan:32",
+                 "largest:41", "largest:42")
+
+
+def sized_case(text):
+    kind, _, seed = text.partition(":")
+    if kind not in SIZED_MESHES or not seed.isdigit():
+        raise argparse.ArgumentTypeError(
+            f"{text}: expected KIND:SEED with KIND one of {', '.join(SIZED_MESHES)}")
+    return kind, int(seed)
+
+
 # -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
@@ -261,8 +298,19 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR,
                         help="folder that receives one folder per case")
+    parser.add_argument("--sized", type=sized_case, nargs="*", metavar="KIND:SEED",
+                        help="write workload-size meshes instead of the cases, "
+                             "each as KIND_SEED/workload, the recorded set if none")
     parser.add_argument("cases", nargs="*", help="case names, all if none")
     arguments = parser.parse_args()
+
+    if arguments.sized is not None:
+        sized = arguments.sized or [sized_case(text) for text in SIZED_DEFAULT]
+        _, width, height, phase, _, _, _ = next(c for c in CASES if c[0] == "workload")
+        cases = [(f"{kind}_{seed}/workload", width, height, phase, seed, SIZED_MESHES[kind], None)
+                 for kind, seed in sized]
+    else:
+        cases = CASES
 
     known = [case[0] for case in CASES]
     unknown = [name for name in arguments.cases if name not in known]
@@ -270,10 +318,10 @@ def main():
         parser.error(f"unknown case {', '.join(unknown)}")
 
     failed = False
-    print(f"{'case':<18} {'size':>9} {'phase':>5} {'cells':>5} {'desc':>5} "
+    print(f"{'case':<22} {'size':>9} {'phase':>5} {'cells':>5} {'desc':>5} "
           f"{'bands':>5} {'clamps':>6} {'lines A':>7} {'lines B':>7}")
-    for name, width, height, phase, seed, make_mesh, check in CASES:
-        if arguments.cases and name not in arguments.cases:
+    for name, width, height, phase, seed, make_mesh, check in cases:
+        if arguments.sized is None and arguments.cases and name not in arguments.cases:
             continue
         config, node_words, ref_a, ref_b, result = build_case(
             name, width, height, phase, seed, make_mesh)
@@ -282,7 +330,7 @@ def main():
         cells = (width // CELL_SIZE) * (height // CELL_SIZE)
         lines_a = sum(len(result.lines[arid]) for arid in range(0, 8, 2))
         lines_b = sum(len(result.lines[arid]) for arid in range(1, 8, 2))
-        print(f"{name:<18} {width:>4}x{height:<4} {phase:>5} {cells:>5} "
+        print(f"{name:<22} {width:>4}x{height:<4} {phase:>5} {cells:>5} "
               f"{len(result.descriptors):>5} {result.band_count:>5} "
               f"{result.clamp_count:>6} {lines_a:>7} {lines_b:>7}")
         if check is not None and not check(result.clamp_count, result.band_count):
