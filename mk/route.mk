@@ -45,15 +45,12 @@ test-check-route: FORCE
 # Picture and run times
 # =============================================================================
 
+PART_PICTURE ?= $(BUILD)/flowpart2/mci_part_layout.png
+
 picture-mci_part: FORCE
-	@mkdir -p $(BUILD)/flowpart2
-	QT_QPA_PLATFORM=offscreen \
-	MCI_PICTURE_DEF=$(BUILD)/mci_part/mci_part.def \
-	MCI_PICTURE_LEFS="$(call level_lefs,mci_part)" \
-	MCI_PICTURE=$(BUILD)/flowpart2/mci_part_layout.png \
-	MCI_PICTURE_RESOLUTION=0.35 \
-	openroad -no_init -exit flow/common/layout_picture.tcl > $(BUILD)/flowpart2/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/flowpart2/picture.log; exit 1)
+	@mkdir -p $(dir $(PART_PICTURE))
+	python3 scripts/layout_picture.py --def $(BUILD)/mci_part/mci_part.def \
+	  --lef $(call level_lefs,mci_part) --height 1000 --out $(PART_PICTURE)
 
 # Wall time of each saved stage, from the flow's logs
 stage-times-%: FORCE

@@ -29,17 +29,15 @@ flow-mci_top:
 	$(MAKE) test-scan-check-mci_top
 	$(MAKE) early-mci_top
 
-# Routed top as a PNG, small enough for the run record
+# Routed top as a PNG, small enough for the run record. The ECO band is no
+# DEF object, so its place comes from the flow settings.
+TOP_PICTURE ?= $(BUILD)/flowtop2/mci_top_layout.png
+
 picture-routed-mci_top: FORCE
-	@mkdir -p $(BUILD)/flowtop2
-	QT_QPA_PLATFORM=offscreen \
-	MCI_PICTURE_DEF=$(BUILD)/mci_top/mci_top.def \
-	MCI_PICTURE_LEFS="$(call level_lefs,mci_top)" \
-	MCI_PICTURE=$(BUILD)/flowtop2/mci_top_layout.png \
-	MCI_PICTURE_HIDE="M8 M9 V6 V7 V8" \
-	MCI_PICTURE_RESOLUTION=0.6 \
-	openroad -no_init -exit flow/common/layout_picture.tcl > $(BUILD)/flowtop2/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/flowtop2/picture.log; exit 1)
+	@mkdir -p $(dir $(TOP_PICTURE))
+	python3 scripts/layout_picture.py --def $(BUILD)/mci_top/mci_top.def \
+	  --lef $(call level_lefs,mci_top) --config flow/mci_top/config.mk \
+	  --width 1000 --out $(TOP_PICTURE)
 
 # Synthesis to GDS, the sign-off files, the picture and the run times, then
 # the checks of the routed top and the flat timing over the partitions. The
