@@ -35,22 +35,6 @@ foreach inst $instances {
 }
 
 # =============================================================================
-# Constraints
-# =============================================================================
-
-# Port budgets follow the built tree, as at sign-off
-set ::clock_tree_built 1
-read_sdc [input_file $::env(MCI_FLAT_SDC)]
-set_propagated_clock [all_clocks]
-
-# The blocks' SRAMs have a typical view only. The blocks' own SDC derates
-# them, and the top's SDC does not.
-foreach cell $::env(MCI_FLAT_TYPICAL_ONLY) {
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$cell]
-  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$cell]
-}
-
-# =============================================================================
 # Parasitics
 # =============================================================================
 
@@ -90,14 +74,89 @@ if {[llength $missing]} {
 }
 
 # =============================================================================
+# Constraints
+# =============================================================================
+
+# Port budgets follow the built tree and, as at sign-off, the parasitics
+# are read before the SDC picks its reference registers
+set ::clock_tree_built 1
+
+# Sign-off times the top with the partitions as macros, so the port delays
+# count from the register nearest the mean clock arrival of the top's own
+# registers. While the SDC picks that register, the cells that take each
+# clock into a partition are disabled, and only the top's registers are
+# averaged. A source trace puts the wrapper in place each time the SDC
+# sources the helper that defines at_mean_arrival.
+proc partition_clock_entries {instances} {
+  set cells {}
+  foreach inst $instances {
+    foreach port [get_pins $inst/* -filter "direction == input"] {
+      set net [get_nets -quiet $inst/[get_property $port name]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property $pin is_hierarchical] && [sta::is_clock $pin]} {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+proc top_at_mean_arrival {clock} {
+  global instances references
+  set cells [partition_clock_entries $instances]
+  if {![llength $cells]} {
+    error "flat_timing: no clock enters $instances"
+  }
+  set_disable_timing $cells
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $instances} {
+      unset_disable_timing $cells
+      error "flat_timing: $clock still reaches [get_full_name $pin] with the partitions' clock entries disabled"
+    }
+  }
+  set words [signoff_at_mean_arrival $clock]
+  set mean [mean_clock_arrival $clock]
+  unset_disable_timing $cells
+  set at [lsearch $words -reference_pin]
+  if {$at < 0} {
+    error "flat_timing: at_mean_arrival $clock gave no reference register"
+  }
+  dict set references [get_name [get_clocks $clock]] [list [get_full_name [lindex $words $at+1]] $mean]
+  return $words
+}
+
+proc wrap_at_mean_arrival {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival ::signoff_at_mean_arrival
+    interp alias {} ::at_mean_arrival {} top_at_mean_arrival
+  }
+}
+
+set references {}
+trace add execution source leave wrap_at_mean_arrival
+read_sdc [input_file $::env(MCI_FLAT_SDC)]
+trace remove execution source leave wrap_at_mean_arrival
+if {![dict size $references]} {
+  error "flat_timing: the SDC took no port reference from at_mean_arrival"
+}
+set_propagated_clock [all_clocks]
+
+# The blocks' SRAMs have a typical view only. The blocks' own SDC derates
+# them, and the top's SDC does not.
+foreach cell $::env(MCI_FLAT_TYPICAL_ONLY) {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$cell]
+  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$cell]
+}
+
+# =============================================================================
 # Reports
 # =============================================================================
 
-# Paths between registers (SRAMs and the blocks' registers among them) are
-# judged here. Paths from input and to output ports are reported apart:
-# their budgets count from the register nearest the mean clock arrival,
-# and in the flat netlist the blocks' registers move that mean, so those
-# budgets are not the ones that the top's own layout and sign-off meet.
+# Paths between registers, SRAMs and the blocks' registers among them
 proc flat_paths {delay from to} {
   find_timing_paths -path_delay $delay -from $from -to $to \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack
@@ -130,10 +189,74 @@ foreach {name delay} {setup max hold min} {
   lassign [worst_and_total [flat_paths $delay $registers $captures]] worst total
   puts $file [format "${name}_wns %.2f" $worst]
   puts $file [format "${name}_tns %.2f" $total]
-  lassign [worst_and_total [concat [flat_paths $delay [all_inputs] [all_outputs]] \
-    [flat_paths $delay [all_inputs] $captures] [flat_paths $delay $registers [all_outputs]]]] worst total
-  puts $file [format "port_${name}_wns %.2f" $worst]
 }
+
+# Port references
+# Each line holds the clock, its reference register, that register's clock
+# arrival, the mean over the top's registers and the mean over all of them.
+foreach {clock reference} $references {
+  lassign $reference pin mean
+  set arrival [expr {([get_property [get_pins $pin] arrival_min_rise] + [get_property [get_pins $pin] arrival_max_rise]) / 2}]
+  puts $file [format "reference %s %s %.2f %.2f %.2f" $clock $pin $arrival $mean [mean_clock_arrival $clock]]
+}
+
+# Port paths
+# The worst path from each input and to each output, setup and hold, with
+# the clock of the port's delay. A port with no timed path (a constant or
+# an unloaded one) is listed with none.
+proc port_worst {side port delay} {
+  if {$side eq "input"} {
+    set paths [find_timing_paths -path_delay $delay -from $port -group_path_count 1 -endpoint_path_count 1 -slack_max 1e9]
+    set property startpoint_clock
+  } else {
+    set paths [find_timing_paths -path_delay $delay -to $port -group_path_count 1 -endpoint_path_count 1 -slack_max 1e9]
+    set property endpoint_clock
+  }
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set clock [get_property $path $property]
+    set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+  }
+  return $worst
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set ports [open $out.ports w]
+foreach side {input output} {
+  set list [expr {$side eq "input" ? [all_inputs] : [all_outputs]}]
+  foreach port $list {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    set setup [port_worst $side $port max]
+    set hold  [port_worst $side $port min]
+    set clocks [lsort -unique [concat [dict keys $setup] [dict keys $hold]]]
+    if {![llength $clocks]} {
+      puts $ports [format "%s %s none none none" [get_full_name $port] $side]
+    }
+    foreach clock $clocks {
+      set figures {}
+      foreach worst [list $setup $hold] {
+        if {[dict exists $worst $clock]} {
+          lappend figures [format %.2f [dict get $worst $clock]]
+        } else {
+          lappend figures none
+        }
+      }
+      puts $ports [format "%s %s %s %s %s" [get_full_name $port] $side $clock {*}$figures]
+    }
+  }
+}
+close $ports
 close $file
 
 report_checks -path_delay max -group_path_count 5 -format end > $out.setup
