@@ -94,6 +94,9 @@ test-scan-check-mci_top: FORCE
 # Both levels' final netlists, the top's parasitics and the partition's for
 # each copy by instance path, one laypnr session a mode and corner. CORNER
 # in a SPEF path stands for SS or FF, as in sign-off's parasitics/CORNER.spef.
+# Paths between registers and paths at the top's ports are judged, the
+# latter against the mean clock arrival of the top's own registers. An
+# optional sixth argument of flat_session replaces the mode's SDC.
 FLAT_TOP_NETLIST  ?= $(BUILD)/mci_top/mci_top_final.v
 FLAT_PART_NETLIST ?= $(BUILD)/mci_part/mci_part_final.v
 FLAT_TOP_SPEF     ?= $(call orfs_results,mci_top)/6_final.spef
@@ -107,7 +110,7 @@ flat_session = MCI_FLAT_CORNER=$(1) MCI_FLAT_MODE=$(2) \
                MCI_FLAT_BLOCK_NETLIST=$(FLAT_PART_NETLIST) \
                MCI_FLAT_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
                MCI_FLAT_TYPICAL_ONLY=fakeram7_128x64 \
-               MCI_FLAT_SDC=constraints/mci_top_$(2).sdc \
+               MCI_FLAT_SDC=$(or $(6),constraints/mci_top_$(2).sdc) \
                MCI_FLAT_TOP_SPEF=$(subst CORNER,$(1),$(3)) \
                MCI_FLAT_BLOCK_SPEF=$(subst CORNER,$(1),$(4)) \
                MCI_FLAT_OUT=$(5)/$(2)_$(1) \
@@ -116,16 +119,20 @@ flat_session = MCI_FLAT_CORNER=$(1) MCI_FLAT_MODE=$(2) \
 
 flat-timing-mci_top: FORCE
 	@mkdir -p $(FLAT_OUT)
-	rm -f $(FLAT_OUT)/*.rpt
+	rm -f $(FLAT_OUT)/*.rpt $(FLAT_OUT)/*.ports
 	$(call flat_session,SS,func,$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),$(FLAT_OUT))
 	$(call flat_session,SS,shift,$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),$(FLAT_OUT))
 	$(call flat_session,FF,func,$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),$(FLAT_OUT))
 	$(call flat_session,FF,shift,$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),$(FLAT_OUT))
 	python3 scripts/flat_timing_summary.py $(FLAT_OUT)
 
-# A missing SPEF, a partition SPEF with every tenth net left out and a
-# report without its hold line must each stop the flat timing
+# A missing SPEF, a partition SPEF with every tenth net left out, an SDC
+# that takes no reference register from at_mean_arrival, a report without
+# its hold line or its port references, a port list with a negative slack
+# and one without its port section must each stop the flat timing
 FLAT_BAD = $(BUILD)/flowtop2/flat_bad
+FLAT_BAD_REPORT = corner SS\nmode func\nsetup_wns 1.00\nsetup_tns 0.00\nhold_wns 1.00\nhold_tns 0.00\n
+FLAT_BAD_REFERENCE = reference clk_core u_ctrl.q/CLK 600.00 600.00 580.00\n
 
 test-flat-timing: FORCE
 	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
@@ -135,6 +142,22 @@ test-flat-timing: FORCE
 	  $(subst CORNER,SS,$(FLAT_PART_SPEF)) > $(FLAT_BAD)/part_cut.spef
 	! $(call flat_session,SS,func,$(FLAT_TOP_SPEF),$(FLAT_BAD)/part_cut.spef,$(FLAT_BAD))
 	grep -q 'drivers without parasitics' $(FLAT_BAD)/func_SS.log
-	printf 'corner SS\nmode func\nsetup_wns 1.00\nsetup_tns 0.00\nhold_tns 0.00\n' > $(FLAT_BAD)/func_SS.rpt
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/mci_top_func.sdc > $(FLAT_BAD)/mci_top_func.sdc
+	! $(call flat_session,SS,func,$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),$(FLAT_BAD),$(FLAT_BAD)/mci_top_func.sdc)
+	grep -q 'took no port reference' $(FLAT_BAD)/func_SS.log
+	printf 'corner SS\nmode func\nsetup_wns 1.00\nsetup_tns 0.00\nhold_tns 0.00\n$(FLAT_BAD_REFERENCE)' > $(FLAT_BAD)/func_SS.rpt
+	printf 'node_tvalid input clk_core 5.00 3.00\n' > $(FLAT_BAD)/func_SS.ports
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 2
+	printf '$(FLAT_BAD_REPORT)' > $(FLAT_BAD)/func_SS.rpt
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 2
+	printf '$(FLAT_BAD_REPORT)$(FLAT_BAD_REFERENCE)' > $(FLAT_BAD)/func_SS.rpt
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS
+	printf 'node_tvalid input clk_core -5.00 3.00\nnode_tready output clk_core 7.00 2.00\n' > $(FLAT_BAD)/func_SS.ports
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 1
+	printf 'node_tvalid input clk_core 5.00 3.00\nnode_tready output clk_core 7.00 -2.00\n' > $(FLAT_BAD)/func_SS.ports
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 1
+	rm $(FLAT_BAD)/func_SS.ports
+	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 2
+	: > $(FLAT_BAD)/func_SS.ports
 	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 2
 	@echo "test-flat-timing: PASS"
