@@ -54,8 +54,9 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--srams", type=int, required=True, help="SRAM clock pins expected")
     parser.add_argument("--limit", type=float, default=60.0, help="clock pin slew limit, ps")
-    parser.add_argument("--offset", type=float, default=30.0,
-                        help="largest SRAM clock arrival from its registers' mean, ps")
+    parser.add_argument("--offset", type=float, default=44.4,
+                        help="largest SRAM clock arrival from its registers' mean, ps "
+                             "(5 %% of the 888 ps clock, as sign-off holds port registers)")
     args = parser.parse_args()
 
     failures = []

@@ -92,6 +92,7 @@ foreach net [$block getNets] {
 set levels [expr {[info exists ::env(MCI_MACRO_CLOCK_LEVELS)] ? $::env(MCI_MACRO_CLOCK_LEVELS) : 0}]
 set driver_cell [expr {[info exists ::env(MCI_MACRO_CLOCK_DRIVER)] ? $::env(MCI_MACRO_CLOCK_DRIVER) : ""}]
 set report {}
+set ::macro_feeds {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm port
   set inst [$iterm getInst]
@@ -110,14 +111,17 @@ foreach entry $::macro_clock_pins {
     }
   }
 
-  set feed [[$best findITerm A] getNet]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver [tree_driver $feed]
+  # The leaf's own net, its input and the nets above it, latest first
+  set ancestors [list [[$best findITerm Y] getNet] [[$best findITerm A] getNet]]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [tree_driver [lindex $ancestors end]]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set feed [[[$driver getInst] findITerm A] getNet]
+    lappend ancestors [[[$driver getInst] findITerm A] getNet]
   }
+  set chosen [expr {min($levels + 1, [llength $ancestors] - 1)}]
+  set feed [lindex $ancestors $chosen]
   $iterm connect $feed
   lassign [iterm_center [tree_driver $feed]] feed_x feed_y
   set clock_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -134,6 +138,8 @@ foreach entry $::macro_clock_pins {
     insert_buffer -buffer_cell $driver_cell -load_pins [get_pins [$pin_buffer getName]/A] \
       -location [list [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]] \
       -buffer_name macro_clkdrv -net_name macro_clkwire
+    set feed_buffer [[tree_driver [[$pin_buffer findITerm A] getNet]] getInst]
+    dict set ::macro_feeds [$inst getName] [list $ancestors $chosen $feed_buffer $clock_pin]
   }
   lappend report [format "%-32s %-28s %-28s %6.1f um %6.1f um" [$inst getName] [$best getName] \
     [$feed getName] [expr {$best_distance / double($dbu)}] \
@@ -151,6 +157,128 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(MCI_SDC)
 set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Macro clock balance
+# =============================================================================
+
+# Tree depth differs from leaf to leaf, so a feed a fixed number of levels up
+# clocked some banks 50 ps after the registers that they talk to and others
+# 24 ps before. Each macro fed through a driver moves its feed a level up or
+# down while it arrives more than MCI_MACRO_CLOCK_BALANCE ps from the mean
+# arrival of those registers, and a move that does not bring it closer is
+# taken back.
+proc macro_peer_mean {clock_pin} {
+  set cell    [get_cells -of_objects $clock_pin]
+  set inputs  {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set port [get_property $pin liberty_port]
+    if {$port eq "" || [get_property $port is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set peers {}
+  if {[llength $inputs]} {
+    lappend peers {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+  }
+  if {[llength $outputs]} {
+    lappend peers {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+  }
+  set total 0.0
+  set count 0
+  foreach peer $peers {
+    set master [[ord::get_db] findMaster [get_property $peer ref_name]]
+    if {$master eq "NULL" || [$master isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $peer] {
+      set port [get_property $pin liberty_port]
+      if {$port ne "" && [get_property $port is_clock]} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc macro_offset {name} {
+  lassign [dict get $::macro_feeds $name] ancestors chosen feed_buffer clock_pin
+  set mean [macro_peer_mean $clock_pin]
+  if {$mean eq ""} {
+    return 0.0
+  }
+  return [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+}
+
+proc move_macro_feed {name level} {
+  lassign [dict get $::macro_feeds $name] ancestors chosen feed_buffer clock_pin
+  set net   [lindex $ancestors $level]
+  set input [$feed_buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  set driver [tree_driver $net]
+  if {$driver ne "NULL"} {
+    $feed_buffer setLocation {*}[iterm_center $driver]
+  }
+  dict set ::macro_feeds $name [list $ancestors $level $feed_buffer $clock_pin]
+}
+
+if {[info exists ::env(MCI_MACRO_CLOCK_BALANCE)] && [dict size $::macro_feeds]} {
+  set bound $::env(MCI_MACRO_CLOCK_BALANCE)
+  set moves 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set tried {}
+    foreach name [dict keys $::macro_feeds] {
+      lassign [dict get $::macro_feeds $name] ancestors chosen
+      set offset [macro_offset $name]
+      set level $chosen
+      if {$offset > $bound && $chosen < [llength $ancestors] - 1} {
+        incr level
+      } elseif {$offset < -$bound && $chosen > 0} {
+        incr level -1
+      }
+      if {$level != $chosen} {
+        lappend tried [list $name $chosen $offset]
+        move_macro_feed $name $level
+      }
+    }
+    if {![llength $tried]} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach entry $tried {
+      lassign $entry name previous before
+      set after [macro_offset $name]
+      if {abs($after) >= abs($before)} {
+        move_macro_feed $name $previous
+      } else {
+        incr moves
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set file [open $::env(REPORTS_DIR)/4_cts_macro_clock.rpt w]
+  puts $file "macro                                              level  offset (ps)"
+  foreach name [dict keys $::macro_feeds] {
+    lassign [dict get $::macro_feeds $name] ancestors chosen
+    puts $file [format "%-50s %5d  %8.2f" $name [expr {$chosen - 1}] [macro_offset $name]]
+  }
+  close $file
+  utl::info FLW 913 "Macro clocks: $moves feeds moved to balance the macros against their registers."
+}
 
 # =============================================================================
 # Scan enable

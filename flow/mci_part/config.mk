@@ -119,16 +119,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 55 -max_s
 # BUFx4 at the feed left up to 200.8 ps of slew at the banks' pins at SS,
 # and a BUFx4 beside the bank 79 ps, against the 25 fF of the pin. Fed two
 # levels up, the banks were clocked 55 to 84 ps ahead of the registers that
-# they talk to.
+# they talk to, and one level up from -24 to +54 ps, since the tree's depth
+# differs from leaf to leaf. So each bank's feed then moves up or down the
+# tree while the bank is more than 15 ps from those registers' mean.
 # The SDC is then read again so that port delays follow the mean arrival,
 # scan_en gets a port buffer, and timing is repaired in the hook.
 export PRE_CTS_TCL            = $(MCI_COMMON)/cts_prepare.tcl
 export POST_CTS_TCL           = $(MCI_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MCI_SDC                = $(SDC_FILE)
-export MCI_MACRO_CLOCK_LEVELS = 1
-export MCI_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export MCI_MACRO_CLOCK_DRIVER = BUFx12f_ASAP7_75t_R
+export MCI_MACRO_CLOCK_LEVELS  = 1
+export MCI_MACRO_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
+export MCI_MACRO_CLOCK_DRIVER  = BUFx12f_ASAP7_75t_R
+export MCI_MACRO_CLOCK_BALANCE = 15
 export MCI_PORT_BUFFER        = BUFx4_ASAP7_75t_R
 
 # Flat timing at the top reads a block's hold some 6 ps worse than it does
