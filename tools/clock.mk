@@ -38,7 +38,7 @@ test-check-clock-pins: FORCE
 	sed -i '0,/^sram /s/ slew [0-9.]* / slew 61.00 /' $(CLOCK_PINS_OUT)/bad/shift_FF.rpt
 	python3 scripts/check_clock_pins.py $(CLOCK_PINS_OUT)/bad --srams 16; test $$? -eq 1
 	cp $(CLOCK_PINS_OUT)/mci_part/shift_FF.rpt $(CLOCK_PINS_OUT)/bad/
-	sed -i '0,/^sram /s/ offset [-0-9.]*$$/ offset -31.00/' $(CLOCK_PINS_OUT)/bad/func_SS.rpt
+	sed -i '0,/^sram /s/ offset [-0-9.]*$$/ offset -45.00/' $(CLOCK_PINS_OUT)/bad/func_SS.rpt
 	python3 scripts/check_clock_pins.py $(CLOCK_PINS_OUT)/bad --srams 16; test $$? -eq 1
 	cp $(CLOCK_PINS_OUT)/mci_part/func_SS.rpt $(CLOCK_PINS_OUT)/bad/
 	python3 scripts/check_clock_pins.py $(CLOCK_PINS_OUT)/bad --srams 17; test $$? -eq 1
