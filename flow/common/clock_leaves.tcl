@@ -4,7 +4,8 @@
 
 # The buffer that drives a register clock pin whose slew at the slow corner
 # is over the bound (ps) is swapped for the next larger one of
-# MCI_CLOCK_LEAF_SIZES (names without the flavour, which stays), up to three
+# MCI_CLOCK_LEAF_SIZES, and a clock gate that drives one directly for the
+# next of MCI_CLOCK_GATE_SIZES (names without the flavour, which stays), up to three
 # rounds, with parasitics estimated from placement or global routes. Macro
 # clock pins are left to their own buffers. At the top, gated branches in
 # the crowded write lanes reached 63 to 99 ps after routing, against the
@@ -12,7 +13,10 @@
 # for the whole tree made it larger, crowded the lanes more and left them
 # worse.
 proc size_clock_leaves {bound parasitics} {
-  set sizes   $::env(MCI_CLOCK_LEAF_SIZES)
+  set chains [list $::env(MCI_CLOCK_LEAF_SIZES)]
+  if {[info exists ::env(MCI_CLOCK_GATE_SIZES)]} {
+    lappend chains $::env(MCI_CLOCK_GATE_SIZES)
+  }
   set swapped 0
   estimate_parasitics $parasitics
   for {set round 0} {$round < 3} {incr round} {
@@ -37,11 +41,17 @@ proc size_clock_leaves {bound parasitics} {
       if {![regexp {^([^_]+)(_.*)$} $cell -> base flavour]} {
         continue
       }
-      set index [lsearch -exact $sizes $base]
-      if {$index < 0 || $index == [llength $sizes] - 1} {
+      set larger ""
+      foreach chain $chains {
+        set index [lsearch -exact $chain $base]
+        if {$index >= 0 && $index < [llength $chain] - 1} {
+          set larger [lindex $chain [expr {$index + 1}]]
+        }
+      }
+      if {$larger eq ""} {
         continue
       }
-      replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]$flavour
+      replace_cell [get_cells $name] $larger$flavour
       incr changed
     }
     incr swapped $changed

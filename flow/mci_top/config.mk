@@ -129,15 +129,24 @@ export PLACE_DENSITY = 0.60
 # to 55, the drivers of leaves over 45 ps on the placed estimate are made
 # larger after it (one pin was then left at 62.5 ps; a bound of 40 swapped
 # 926 drivers and cost 43 ps of setup), and those over 54 ps on the global
-# routes before the last repair. Skew is bounded, or the tree builder
-# spends it on timing and port registers leave the mean arrival.
+# routes before the last repair. Clock gates that drive registers with no
+# tree below them are made larger in the same way: a ICGx3 in the write
+# lanes drove 8 registers over 14 fF of wire and left 77.9 ps at SS.
+# Skew is bounded, or the tree builder spends it on timing and port
+# registers leave the mean arrival.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 55 -max_skew 30
 export MCI_CLOCK_LEAF_SLEW        = 45
 export MCI_CLOCK_LEAF_SLEW_ROUTED = 54
 export MCI_CLOCK_LEAF_SIZES       = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+export MCI_CLOCK_GATE_SIZES       = ICGx1 ICGx2 ICGx3 ICGx4 ICGx5
 
 # The strip SRAMs come off the clock before the tree and are fed from the
-# register tree after it. The partitions stay on, so the tree builder
+# register tree after it, one level above the nearest leaf, through a
+# BUFx12f at the feed and one beside each SRAM, as in the partition. With
+# one BUFx4 at a feed two levels up, their pins saw up to 147 ps of slew
+# at SS; fed two levels up through both buffers, they were clocked 26 to
+# 37 ps ahead of their registers' mean, and each feed then moves as in the
+# partition. The partitions stay on, so the tree builder
 # balances their clock pins against the insertion delay in their views.
 # The reset bypasses get their own feed from the ports before the tree.
 export PRE_CTS_TCL             = $(MCI_FLOW)/cts_prepare.tcl
@@ -145,9 +154,10 @@ export POST_CTS_TCL            = $(MCI_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export MCI_SDC                 = $(SDC_FILE)
 export MCI_MACRO_CLOCK_MASTERS = fakeram_256x64
-export MCI_MACRO_CLOCK_LEVELS  = 2
+export MCI_MACRO_CLOCK_LEVELS  = 1
 export MCI_MACRO_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_R
 export MCI_MACRO_CLOCK_DRIVER  = BUFx12f_ASAP7_75t_R
+export MCI_MACRO_CLOCK_BALANCE = 15
 export MCI_PORT_BUFFER         = BUFx4_ASAP7_75t_R
 export MCI_RESET_PORTS         = rst_core_n rst_apb_n
 export MCI_RESET_BYPASS        = u_rst_*.u_bypass

@@ -1,6 +1,18 @@
 # -----------------------------------------------------------------------------
-# route_prepare.tcl  Own tie cells for constant outputs
+# route_prepare.tcl  Route reserves and own tie cells
 # -----------------------------------------------------------------------------
+
+# =============================================================================
+# Reserves
+# =============================================================================
+
+# M6 carries only long wires between the strip's units and no cell pins, so
+# it keeps a reserve of 10 % where the other layers keep the platform's
+# 25 %, as in the partition. With 25 % the global router left the long
+# horizontal wires on M2 and M4 above the write lanes, and 544 gcell edges
+# ended one track over the reserve there, while the detailed router found
+# room for every wire. Set here, the reserve leaves placement unchanged.
+set_global_routing_layer_adjustment M6 0.10
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
