@@ -1,72 +1,173 @@
 # -----------------------------------------------------------------------------
-# pins.tcl  Top level pins by edge
+# pins.tcl  Top level pins from the pin order file
 # -----------------------------------------------------------------------------
 
-proc port_list {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+set order_file [expr {[info exists ::env(MCI_PIN_ORDER)] ? $::env(MCI_PIN_ORDER) : "$::env(MCI_FLOW)/pin_order.txt"}]
+set pattern    [expr {[info exists ::env(MCI_PIN_MOVE)] ? $::env(MCI_PIN_MOVE) : "*"}]
+
+# =============================================================================
+# Pin order
+# =============================================================================
+
+set file [open $order_file r]
+set lines [split [read $file] "\n"]
+close $file
+
+set listed [dict create]
+set segments [dict create]
+foreach line $lines {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    error "pins: unparsed line in $order_file: $line"
+  }
+  lassign $line name edge order layer low high
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pins: $name is not a port of [$block getName]"
+  }
+  dict set listed $name 1
+  dict lappend segments [list $edge $low $high] [list $order $name $layer]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    error "pins: [$bterm getName] is missing from $order_file"
+  }
+}
+
+# =============================================================================
+# Free tracks
+# =============================================================================
+
+# Tracks of a layer along an edge, less those that a supply strap of the
+# same layer covers within 10 um of that edge
+proc free_tracks {block layer edge} {
+  set die  [$block getDieArea]
+  set grid [$block findTrackGrid $layer]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+
+  if {$edge in {north south}} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne $layer} {
+          continue
+        }
+        set near [switch $edge {
+          north {expr {[$wire yMax] > [$die yMax] - $reach}}
+          south {expr {[$wire yMin] < [$die yMin] + $reach}}
+          east  {expr {[$wire xMax] > [$die xMax] - $reach}}
+          west  {expr {[$wire xMin] < [$die xMin] + $reach}}
+        }]
+        if {!$near} {
+          continue
+        }
+        if {$edge in {north south}} {
+          lappend straps [list [$wire xMin] [$wire xMax]]
+        } else {
+          lappend straps [list [$wire yMin] [$wire yMax]]
+        }
       }
     }
   }
-  if {![llength $names]} {
-    error "pins: no port matches $patterns"
+
+  set free {}
+  foreach track $tracks {
+    set clear 1
+    foreach strap $straps {
+      lassign $strap low high
+      if {$track + $clearance > $low && $track - $clearance < $high} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $track
+    }
   }
-  return $names
+  return $free
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set core  [$block getCoreArea]
-
-set width       [expr {[$die xMax] / double($dbu)}]
-set height      [expr {[$die yMax] / double($dbu)}]
-set core_south  [expr {[$core yMin] / double($dbu)}]
-set part_height [expr {[[[ord::get_db] findMaster mci_part] getHeight] / double($dbu)}]
-
-set corridor_top [expr {$core_south + $::env(MCI_CORRIDOR_HEIGHT)}]
-set strip_south  [expr {$corridor_top + $::env(MCI_PART_GAP) + $part_height}]
-set third        [expr {$width / 3}]
-
 # =============================================================================
-# North edge
+# Placement
 # =============================================================================
 
-# Write channel in the west third, fill read port in the east two thirds
-set_io_pin_constraint -region [format "top:%.2f-%.2f" 2.0 [expr {$third - 2}]] \
-  -pin_names [port_list {wr_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$third + 2}] [expr {$width - 2}]] \
-  -pin_names [port_list {fill_*}]
+# Pins of a segment spread evenly over its span in order. Each takes the
+# free track of its layer nearest its share, and never one at or below the
+# previous pin's on that layer, so that pins keep their order and never
+# overlap. The placer moves each pin's centre inside the die edge and says
+# so for every pin, which is expected here.
+suppress_message PPL 70
+set placed 0
+dict for {segment members} $segments {
+  lassign $segment edge low high
+  set members [lsort -integer -index 0 $members]
+  set count [llength $members]
+  set low_dbu  [expr {round($low * $dbu)}]
+  set high_dbu [expr {round($high * $dbu)}]
+  set step [expr {($high_dbu - $low_dbu) / double($count)}]
 
-# Core clock and reset midway along the strip, whose registers and
-# handshake flops spread over the whole width
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$width / 2 - 10}] [expr {$width / 2 + 10}]] \
-  -pin_names [port_list {clk_core rst_core_n}]
+  set last [dict create]
+  set index 0
+  foreach member $members {
+    lassign $member order name layer_name
+    set layer [$tech findLayer $layer_name]
+    if {![dict exists $last $layer_name]} {
+      set tracks($layer_name,$edge) [free_tracks $block $layer $edge]
+      dict set last $layer_name -1
+    }
+    set target [expr {$low_dbu + ($index + 0.5) * $step}]
+    incr index
 
-# =============================================================================
-# West edge
-# =============================================================================
+    set tracks_here $tracks($layer_name,$edge)
+    set choice -1
+    set previous [dict get $last $layer_name]
+    for {set slot [expr {$previous + 1}]} {$slot < [llength $tracks_here]} {incr slot} {
+      set position [lindex $tracks_here $slot]
+      if {$position < $low_dbu} {
+        continue
+      }
+      set choice $slot
+      set next [lindex $tracks_here [expr {$slot + 1}]]
+      if {$next eq "" || abs($next - $target) >= abs($position - $target)} {
+        break
+      }
+    }
+    if {$choice < 0 || [lindex $tracks_here $choice] > $high_dbu} {
+      error "pins: $name finds no free $layer_name track on the $edge edge within $low to $high um"
+    }
+    dict set last $layer_name $choice
+    set position [expr {[lindex $tracks_here $choice] / double($dbu)}]
 
-# Node input, APB and the APB clock and reset beside the strip
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $strip_south [expr {$height - 2}]] \
-  -pin_names [port_list {node_* apb_* clk_apb rst_apb_n}]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set location [switch $edge {
+      north {list $position [expr {[$die yMax] / double($dbu)}]}
+      south {list $position [expr {[$die yMin] / double($dbu)}]}
+      east  {list [expr {[$die xMax] / double($dbu)}] $position}
+      west  {list [expr {[$die xMin] / double($dbu)}] $position}
+    }]
+    place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+    incr placed
+  }
+}
 
-# Scan just below the strip, beside the first partition
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$strip_south - 40}] [expr {$strip_south - 2}]] \
-  -pin_names [port_list {scan_*}]
-
-# Pass-through entry and its clock at the corridor
-set_io_pin_constraint -region [format "left:%.2f-%.2f" 1.0 [expr {$corridor_top + 4}]] \
-  -pin_names [port_list {fab_w_* clk_fab}]
-
-# =============================================================================
-# East edge
-# =============================================================================
-
-# Pass-through exit at the corridor
-set_io_pin_constraint -region [format "right:%.2f-%.2f" 1.0 [expr {$corridor_top + 4}]] \
-  -pin_names [port_list {fab_e_*}]
+unsuppress_message PPL 70
+utl::info FLW 940 "Pins: $placed placed from $order_file"

@@ -1,0 +1,536 @@
+# -----------------------------------------------------------------------------
+# 3_repair.tcl  Spares into the write channel, then buffers and sizing
+# -----------------------------------------------------------------------------
+
+source $::env(MCI_FLOW)/eco/load.tcl
+source $::env(MCI_FLOW)/eco/clock_network.tcl
+source $::env(MCI_FLOW)/eco/report.tcl
+
+eco_load 2_pins
+eco_read_constraints $::env(MCI_ECO_SDC)
+set_dont_use $::env(MCI_ECO_DONT_USE)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   $::env(MCI_ECO_DIR)
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# =============================================================================
+# Frozen cells
+# =============================================================================
+
+# The dont_touch marks below hold for this stage only; the saved database
+# keeps the base's own
+set touch_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+set touch_nets  [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? $net : [continue]}}]
+
+# Clock cells, clock nets, registers and macros keep master and place
+set network [clock_network_walk $block $::env(MCI_ECO_CLOCK_PORTS)]
+set frozen 0
+foreach name [dict keys [dict get $network cells]] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr frozen
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    $inst setDoNotTouch 1
+    incr frozen
+  }
+}
+foreach port $::env(MCI_ECO_CLOCK_PORTS) {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+utl::info FLW 953 "ECO: $frozen clock cells, registers and macros under dont_touch"
+
+# Masters and placement status before any edit
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# =============================================================================
+# Spares
+# =============================================================================
+
+# Spare buffers in the band, west to east, each with its tie net
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_buffer_* [$inst getName]]} {
+    lappend spares [list [lindex [$inst getLocation] 0] [$inst getName]]
+  }
+}
+set spares [lmap entry [lsort -integer -index 0 $spares] {lindex $entry 1}]
+
+# The spare and its tie net are dont_touch, which bars the disconnection.
+# Both get it back: repair sized free spares down to BUFx2, and the write
+# outputs then read 38 ps worse after extraction.
+proc take_spare {block name net_in net_out} {
+  set spare [$block findInst $name]
+  set input [$spare findITerm A]
+  set tie   [$input getNet]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+  $input disconnect
+  $tie setDoNotTouch 1
+  $input connect $net_in
+  [$spare findITerm Y] connect $net_out
+  $spare setDoNotTouch 1
+}
+
+# Buffers of the base's route to the north pins, which the spares replace
+proc route_buffer {inst} {
+  expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+        && ![string match spare_* [$inst getName]]}
+}
+
+proc signal_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+proc remove_route_buffers {block buffers} {
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# Nearest free spare to a point, by wire length
+set spare_places [dict create]
+foreach name $spares {
+  dict set spare_places $name [[$block findInst $name] getLocation]
+}
+proc nearest_spare {x y} {
+  upvar spare_places places
+  set best ""
+  dict for {name place} $places {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict unset places $best
+  return $best
+}
+
+proc net_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  list [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}]
+}
+
+set changed {}
+set removed {}
+global_route -start_incremental
+
+# Inputs first: the buffers behind each pin that led to the old pin go,
+# and two spares stand a third and two thirds of the way from the pin
+# to the loads
+set index 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match wr_* $name] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net  [$bterm getNet]
+  set sink $net
+  set chain {}
+  while {[llength [set loads [signal_loads $sink]]] == 1 && [route_buffer [[lindex $loads 0] getInst]]} {
+    set buffer [[lindex $loads 0] getInst]
+    lappend chain $buffer
+    set sink [[$buffer findITerm Y] getNet]
+  }
+  lappend removed {*}[lmap inst $chain {$inst getName}]
+  if {[llength $chain]} {
+    set keep [signal_loads $sink]
+    foreach iterm $keep {
+      $iterm disconnect
+    }
+    remove_route_buffers $block $chain
+    set far [odb::dbNet_create $block eco_input_far_$index]
+    foreach iterm $keep {
+      $iterm connect $far
+    }
+  } else {
+    set far [odb::dbNet_create $block eco_input_far_$index]
+    foreach iterm [signal_loads $net] {
+      $iterm disconnect
+      $iterm connect $far
+    }
+  }
+  lassign [net_centre $far] load_x load_y
+  set box [$bterm getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set first  [nearest_spare [expr {$pin_x + ($load_x - $pin_x) / 3}] $pin_y]
+  set second [nearest_spare [expr {$pin_x + 2 * ($load_x - $pin_x) / 3}] $pin_y]
+  set near [odb::dbNet_create $block eco_input_near_$index]
+  take_spare $block $first $net $near
+  take_spare $block $second $near $far
+  lappend changed [$net getName] [$near getName] [$far getName]
+  incr index
+}
+
+# Each output loses the buffers that took it to the old pin, so that its
+# driver stands next to the register, and takes the two free spares
+# nearest a third and two thirds of the way from the driver to the pin.
+# The port keeps its own net, which the written netlist and the SPEF must
+# name alike.
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match wr_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    lappend outputs [list [[$bterm getBBox] yMin] $bterm]
+  }
+}
+set outputs [lmap entry [lsort -integer -index 0 $outputs] {lindex $entry 1}]
+
+set rank 0
+set skipped 0
+foreach bterm $outputs {
+  set net    [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [llength [signal_loads $net]] || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    incr skipped
+    continue
+  }
+  set chain  {}
+  set source $net
+  while {[route_buffer [$driver getInst]] && [llength [signal_loads $source]] <= 1} {
+    set buffer [$driver getInst]
+    set chain [linsert $chain 0 $buffer]
+    set source [[$buffer findITerm A] getNet]
+    set driver [net_driver $source]
+    if {$driver eq "NULL"} {
+      error "eco: [$bterm getName] has an undriven buffer chain"
+    }
+  }
+  if {[llength $chain]} {
+    lappend removed {*}[lmap inst $chain {$inst getName}]
+    remove_route_buffers $block $chain
+  } else {
+    set source [odb::dbNet_create $block eco_write_source_$rank]
+    $driver disconnect
+    $driver connect $source
+  }
+  lassign [net_centre $source] driver_x driver_y
+  set box [$bterm getBBox]
+  set pin_x [$box xMin]
+  set pin_y [$box yMin]
+  set first  [nearest_spare [expr {$driver_x + ($pin_x - $driver_x) / 3}] $pin_y]
+  set second [nearest_spare [expr {$driver_x + 2 * ($pin_x - $driver_x) / 3}] $pin_y]
+  set middle [odb::dbNet_create $block eco_write_middle_$rank]
+  take_spare $block $first $source $middle
+  take_spare $block $second $middle $net
+  lappend changed [$net getName] [$source getName] [$middle getName]
+  incr rank
+}
+utl::info FLW 960 "ECO: [llength $removed] buffers of the old pin route removed"
+set file [open $out/3_removed.txt w]
+puts $file [join $removed "\n"]
+close $file
+
+# Constant outputs keep their own tie cell, which follows its pin to the
+# east edge; a tie 370 um from its pin breaks the slew limit
+set ties 0
+set moved_ties [dict create]
+foreach bterm $outputs {
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set tie  [$driver getInst]
+  set box  [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # The row nearest the pin gives the height and the orientation; a tie
+  # left in the orientation of its old row shorts VDD to VSS on M1
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] < [[$block getCoreArea] xMax] - 1000} {
+      continue
+    }
+    set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set row_box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {[$row_box xMax] - [[$tie getMaster] getWidth] - (40 + 8 * ($ties % 4)) * $site}]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+  $tie setOrient [$best getOrient]
+  $tie setLocation $x [$row_box yMin]
+  $tie setPlacementStatus PLACED
+  dict set moved_ties [$tie getName] 1
+  lappend changed [[$bterm getNet] getName] [[$driver getNet] getName]
+  incr ties
+}
+global_route -end_incremental
+utl::info FLW 954 "ECO spares: [expr {2 * $index}] on inputs, [expr {2 * $rank}] on outputs, $skipped outputs without (constant or shared), $ties tie cells moved to their pins"
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+estimate_parasitics -global_routing
+report_eco_groups $out/3_before_repair
+
+# Repair reaches only the cones of the ECO's ports: the logic behind the
+# write outputs and ahead of the ready and fill read inputs. The global
+# routes read every other path 30 to 150 ps worse than extraction did, and
+# an open repair added 2,859 buffers and 932 hold buffers across the strip.
+proc cone {start direction limit} {
+  set seen  [dict create]
+  set queue [list [list $start 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    if {$depth > $limit || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "back" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {$direction eq "forward" && ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$master isSequential] || [$master isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($direction eq "back" && [$next isInputSignal]) || ($direction eq "forward" && [$next isOutputSignal])} {
+          lappend queue [list [$next getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  dict keys $seen
+}
+
+# Cones by group: behind the write outputs, ahead of the write inputs and
+# ahead of the fill read data inputs
+set groups [dict create write {} inputs {} fill {}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match wr_* $name] && [$bterm getIoType] eq "OUTPUT"} {
+    dict lappend groups write {*}[cone [$bterm getNet] back 40]
+  } elseif {[string match wr_* $name]} {
+    dict lappend groups inputs {*}[cone [$bterm getNet] forward 40]
+  } elseif {[regexp {^fill_r(valid|data|id|resp)} $name]} {
+    dict lappend groups fill {*}[cone [$bterm getNet] forward 40]
+  }
+}
+set reach [dict create]
+dict for {group cells} $groups {
+  foreach cell $cells {
+    dict set reach $cell 1
+  }
+}
+
+# Clock cells, registers, macros and unused spares stay dont_touch in
+# every round
+set frozen_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set frozen_insts [$inst getName] 1
+  }
+}
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set frozen_nets [$net getName] 1
+  }
+}
+
+# Everything but the given cells and their nets under dont_touch
+proc open_only {block cells} {
+  upvar frozen_insts frozen_insts frozen_nets frozen_nets
+  set open [dict create]
+  foreach cell $cells {
+    dict set open $cell 1
+  }
+  set open_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_insts $name]} {
+      continue
+    }
+    set free [dict exists $open $name]
+    $inst setDoNotTouch [expr {!$free}]
+    if {$free} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set open_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $frozen_nets [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch [expr {![dict exists $open_nets [$net getName]]}]
+  }
+}
+
+# Cells outside the cones are FIRM during repair. The router's repair sizes
+# no FIRM cell, so the cones stay PLACED; any of their cells that repair
+# moves without a new master shows in the change count.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $reach [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Setup is repaired one group at a time. The router's repair takes back a
+# whole round that costs hold slack anywhere, and a round of one group
+# then leaves the others' changes standing.
+global_route -start_incremental
+set new_cells {}
+
+# Long wires and slew first, over all cones; this step is never taken back
+set known [dict create]
+foreach inst [$block getInsts] {
+  dict set known [$inst getName] 1
+}
+open_only $block [dict keys $reach]
+repair_design
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+dict for {group cells} $groups {
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
+  open_only $block [concat $cells $new_cells]
+  utl::info FLW 959 "ECO repair: setup of the $group group, [llength $cells] cells in its cones"
+  repair_timing -setup -setup_margin $::env(MCI_ECO_SETUP_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+  foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+}
+open_only $block [concat [dict keys $reach] $new_cells]
+repair_timing -hold -hold_margin $::env(MCI_ECO_HOLD_MARGIN) -setup_margin 0 \
+  -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+# Only new and resized cells are legalized; every other cell is LOCKED
+set added   {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    $inst setPlacementStatus PLACED
+  } elseif {[dict exists $moved_ties $name]} {
+    $inst setPlacementStatus PLACED
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    $inst setPlacementStatus PLACED
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental -congestion_report_file $out/3_congestion.rpt
+
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed [[$iterm getNet] getName]
+    }
+  }
+}
+eco_note_nets [lsort -unique $changed]
+utl::info FLW 955 "ECO repair: [llength $added] cells added, [llength $resized] resized"
+
+estimate_parasitics -global_routing
+report_eco_groups $out/3_repair
+
+# Congested gcell edges of the final global route, in the freed band and
+# elsewhere
+set file [open [eco_input $out/band.txt] r]
+lassign [read $file] band_west band_south band_east band_north
+close $file
+set file [open [eco_input $out/3_congestion.rpt] r]
+set in_band 0
+set edges 0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    incr edges
+    if {$x2 * $dbu > $band_west && $y2 * $dbu > $band_south && $y1 * $dbu < $band_north} {
+      incr in_band
+    }
+  }
+}
+close $file
+set file [open $out/3_overflow.txt w]
+puts $file "congested_gcells_total $edges"
+puts $file "congested_gcells_band  $in_band"
+close $file
+utl::info FLW 961 "ECO global route: $edges congested gcell edges, $in_band of them in the band"
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $touch_insts {
+  $inst setDoNotTouch 1
+}
+foreach net $touch_nets {
+  $net setDoNotTouch 1
+}
+eco_save 3_repair

@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Pin order files and the ECO's clock comparison
+# -----------------------------------------------------------------------------
+
+PIN_ORDER_BAD ?= $(BUILD)/eco_trial/pin_order_bad
+
+.PHONY: pin-order check-pin-order test-pin-order eco-clock-compare
+
+# =============================================================================
+# Pin order
+# =============================================================================
+
+pin-order:
+	python3 scripts/pin_order.py
+
+check-pin-order:
+	python3 scripts/pin_order.py --check
+
+# A base file with two pins swapped must fail the check
+test-pin-order:
+	rm -rf $(PIN_ORDER_BAD) && mkdir -p $(PIN_ORDER_BAD)
+	sed -e 's/^wr_awaddr\[0\] /wr_awaddr[X] /' -e 's/^wr_awaddr\[1\] /wr_awaddr[0] /' -e 's/^wr_awaddr\[X\] /wr_awaddr[1] /' \
+	  flow/mci_top/pin_order.txt > $(PIN_ORDER_BAD)/pin_order.txt
+	! cmp -s flow/mci_top/pin_order.txt $(PIN_ORDER_BAD)/pin_order.txt
+	cp flow/mci_top/eco/pin_order.txt $(PIN_ORDER_BAD)/pin_order_eco.txt
+	! python3 scripts/pin_order.py --check --base $(PIN_ORDER_BAD)/pin_order.txt \
+	  --eco $(PIN_ORDER_BAD)/pin_order_eco.txt
+	@echo "test-pin-order: PASS"
+
+# =============================================================================
+# ECO clock network
+# =============================================================================
+
+# Empty where the clock cells of the base and the ECO match; fails on any
+# difference
+eco-clock-compare:
+	python3 scripts/clock_network.py $(ECO_DIR)/clock_base.txt $(ECO_DIR)/clock_eco.txt
