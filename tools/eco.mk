@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Write channel ECO of mci_top on the router
+# -----------------------------------------------------------------------------
+
+# The stages run on a copy of the base's routed database, each in a router
+# session of its own, and save a database each in ECO_DIR
+ECO_DIR     ?= $(BUILD)/eco_trial/eco
+ECO_BASE_DB ?= $(call orfs_results,mci_top)/6_final.odb
+ECO_STAGES  := 1_open 2_pins 3_repair 4_route 5_finish
+
+eco_fill_cells = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# Cells barred and repair margins as in the base flow's settings
+# (DONT_USE_CELLS, SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN)
+eco_env = MCI_FLOW=$(ROOT)/flow/mci_top \
+          MCI_ECO_DIR=$(abspath $(ECO_DIR)) \
+          MCI_ECO_BASE_DB=$(abspath $(ECO_DIR))/base.odb \
+          MCI_ECO_SDC=$(ROOT)/constraints/mci_top_eco_func.sdc \
+          MCI_ECO_SLOW_LIBS="$(call corner_libs,SS) $(NLDM)/fakeram_256x64.lib $(MCI_PART_VIEWS)/mci_part_slow.lib" \
+          MCI_ECO_FAST_LIBS="$(call corner_libs,FF) $(NLDM)/fakeram_256x64.lib $(MCI_PART_VIEWS)/mci_part_fast.lib" \
+          MCI_ECO_CLOCK_PORTS="clk_core clk_fab clk_apb" \
+          MCI_PIN_ORDER=$(ROOT)/flow/mci_top/eco/pin_order.txt \
+          MCI_PIN_MOVE='wr_*' \
+          MCI_ECO_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*" \
+          MCI_ECO_SETUP_MARGIN=20 \
+          MCI_ECO_HOLD_MARGIN=15 \
+          MCI_ECO_FILL_CELLS="$(eco_fill_cells)" \
+          MCI_ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+          PLATFORM_DIR=$(PLATFORM_DIR)
+
+eco_session = $(eco_env) $(2) $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/mci_top/eco/$(1).tcl \
+                > $(ECO_DIR)/$(3).log 2>&1 || { tail -20 $(ECO_DIR)/$(3).log; exit 1; }
+
+.PHONY: eco-mci_top $(addprefix eco-,$(ECO_STAGES)) eco-report-3_repair eco-report-5_finish test-clock-network
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+eco-1_open: FORCE
+	@test -f $(ECO_BASE_DB) || (echo "eco: no base database $(ECO_BASE_DB)"; exit 1)
+	@mkdir -p $(ECO_DIR)
+	cp $(ECO_BASE_DB) $(ECO_DIR)/base.odb
+	@$(call eco_session,1_open,,1_open)
+
+eco-2_pins eco-3_repair eco-4_route eco-5_finish: eco-%: FORCE
+	@$(call eco_session,$*,,$*)
+
+# Timing of a saved stage in both modes, at SS and FF: global-route
+# estimates after repair, the flow's extraction after the detailed route
+eco_spef_3_repair =
+eco_spef_5_finish = $(abspath $(ECO_DIR))/5_final.spef
+eco_db_5_finish   = 5_final
+
+eco_report = $(call eco_session,report_mode,\
+               MCI_ECO_REPORT_STAGE=$(or $(eco_db_$(1)),$(1)) MCI_ECO_REPORT_MODE=$(2) \
+               MCI_ECO_REPORT_SDC=$(ROOT)/constraints/mci_top_eco_$(2).sdc \
+               MCI_ECO_REPORT_SPEF="$(eco_spef_$(1))",report_$(1)_$(2))
+
+eco-report-3_repair eco-report-5_finish: eco-report-%: FORCE
+	@$(call eco_report,$*,func)
+	@$(call eco_report,$*,shift)
+
+eco-mci_top:
+	$(MAKE) eco-1_open
+	$(MAKE) eco-2_pins
+	$(MAKE) eco-3_repair
+	$(MAKE) eco-4_route
+	$(MAKE) eco-5_finish
+	$(MAKE) eco-report-5_finish
+	$(MAKE) eco-clock-compare
+
+# =============================================================================
+# Checker test
+# =============================================================================
+
+# One clock buffer of the ECO's database one size up must show as a
+# difference against the base
+test-clock-network: FORCE
+	@$(call eco_session,clock_resized,,clock_resized)
+	! python3 scripts/clock_network.py $(ECO_DIR)/clock_base.txt $(ECO_DIR)/clock_resized.txt
+	@echo "test-clock-network: PASS"
