@@ -4,9 +4,13 @@
 
 # The stages run on a copy of the base's routed database, each in a router
 # session of its own, and save a database each in ECO_DIR
-ECO_DIR     ?= $(BUILD)/eco_trial/eco
+ECO_DIR     ?= $(BUILD)/mci_top_eco
 ECO_BASE_DB ?= $(call orfs_results,mci_top)/6_final.odb
 ECO_STAGES  := 1_open 2_pins 3_repair 4_route 5_finish
+
+# The GDS is streamed by the flow's own merge, as a variant of the top's
+# layout, so that the partitions' GDS goes in as in the base
+eco_results = $(abspath $(BUILD))/mci_top/results/asap7/mci_top/eco
 
 eco_fill_cells = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
@@ -31,7 +35,7 @@ eco_env = MCI_FLOW=$(ROOT)/flow/mci_top \
 eco_session = $(eco_env) $(2) $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/mci_top/eco/$(1).tcl \
                 > $(ECO_DIR)/$(3).log 2>&1 || { tail -20 $(ECO_DIR)/$(3).log; exit 1; }
 
-.PHONY: eco-mci_top $(addprefix eco-,$(ECO_STAGES)) eco-report-3_repair eco-report-5_finish test-clock-network
+.PHONY: eco-mci_top eco-equiv $(addprefix eco-,$(ECO_STAGES)) eco-6_gds eco-report-base eco-report-3_repair eco-report-5_finish test-clock-network
 
 # =============================================================================
 # Stages
@@ -46,11 +50,20 @@ eco-1_open: FORCE
 eco-2_pins eco-3_repair eco-4_route eco-5_finish: eco-%: FORCE
 	@$(call eco_session,$*,,$*)
 
+eco-6_gds: FORCE
+	@test -s $(ECO_DIR)/mci_top_eco.def || (echo "eco-6_gds: no ECO DEF, run eco-5_finish first"; exit 1)
+	rm -rf $(eco_results) && mkdir -p $(eco_results) $(abspath $(BUILD))/mci_top/logs/asap7/mci_top/eco
+	cp $(ECO_DIR)/mci_top_eco.def $(eco_results)/6_final.def
+	$(call orfs_make,mci_top) FLOW_VARIANT=eco do-gds > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+	cp $(eco_results)/6_final.gds $(ECO_DIR)/mci_top_eco.gds
+
 # Timing of a saved stage in both modes, at SS and FF: global-route
-# estimates after repair, the flow's extraction after the detailed route
+# estimates after repair, the flow's extraction after the detailed route,
+# and the base's own extraction for the base under the ECO's constraints
 eco_spef_3_repair =
 eco_spef_5_finish = $(abspath $(ECO_DIR))/5_final.spef
 eco_db_5_finish   = 5_final
+eco_spef_base     = $(call orfs_results,mci_top)/6_final.spef
 
 eco_report = $(call eco_session,report_mode,\
                MCI_ECO_REPORT_STAGE=$(or $(eco_db_$(1)),$(1)) MCI_ECO_REPORT_MODE=$(2) \
@@ -60,11 +73,21 @@ eco_report = $(call eco_session,report_mode,\
 
 # One session a mode and corner: the output delays read their reference
 # pins' arrivals of the one corner loaded
-eco-report-3_repair eco-report-5_finish: eco-report-%: FORCE
+eco-report-base eco-report-3_repair eco-report-5_finish: eco-report-%: FORCE
 	@$(call eco_report,$*,func,slow)
 	@$(call eco_report,$*,func,fast)
 	@$(call eco_report,$*,shift,slow)
 	@$(call eco_report,$*,shift,fast)
+
+# The routed ECO's netlist against the RTL, with the base's synthesis
+# stages as hints
+eco-equiv: FORCE
+	MCI_EXPORT_DB=$(abspath $(ECO_DIR))/5_final.odb \
+	MCI_EXPORT_STEM=$(abspath $(ECO_DIR))/mci_top_eco_routed \
+	MCI_EXPORT_DROP_PORTS="scan_out*" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/export.tcl \
+	  > $(ECO_DIR)/export.log 2>&1 || (tail -20 $(ECO_DIR)/export.log; exit 1)
+	$(MAKE) --no-print-directory equiv-mci_top EQ_NETLIST=$(ECO_DIR)/mci_top_eco_routed_eq.v EQ_SUFFIX=_eco
 
 eco-mci_top:
 	$(MAKE) eco-1_open
@@ -72,6 +95,7 @@ eco-mci_top:
 	$(MAKE) eco-3_repair
 	$(MAKE) eco-4_route
 	$(MAKE) eco-5_finish
+	$(MAKE) eco-6_gds
 	$(MAKE) eco-report-5_finish
 	$(MAKE) eco-clock-compare
 

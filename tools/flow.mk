@@ -123,13 +123,15 @@ export-%: FORCE
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # build folder with the inputs one level down. Scan is held off, and the
 # scan outputs, which the RTL ties low, are taken off both sides.
-eq_dir = $(realpath $(BUILD))/$(1)/eqcheck
+# EQ_NETLIST and EQ_SUFFIX prove another netlist of the level, such as the
+# routed ECO's, in a folder of its own
+eq_dir = $(realpath $(BUILD))/$(1)/eqcheck$(EQ_SUFFIX)
 
 equiv-%: FORCE
-	@test -f $(BUILD)/$*/$*_place_eq.v || (echo "equiv-$*: run export-$* first"; exit 1)
+	@test -f $(or $(EQ_NETLIST),$(BUILD)/$*/$*_place_eq.v) || (echo "equiv-$*: run export-$* first"; exit 1)
 	rm -rf $(call eq_dir,$*)
 	mkdir -p $(call eq_dir,$*)/in
-	cp $(BUILD)/$*/$*_place_eq.v $(call eq_dir,$*)/in/net.v
+	cp $(or $(EQ_NETLIST),$(BUILD)/$*/$*_place_eq.v) $(call eq_dir,$*)/in/net.v
 	cp -r $(BUILD)/$*/synth/stages $(call eq_dir,$*)/in/stages
 	$(GATESYN) ref --top $(call design_field,$*,top) \
 	  $(foreach lib,$(slow_libs) $(call macro_libs,$*),--lib $(lib)) \
