@@ -287,9 +287,6 @@ foreach bterm $outputs {
   incr rank
 }
 utl::info FLW 960 "ECO: [llength $removed] buffers of the old pin route removed"
-set file [open $out/3_removed.txt w]
-puts $file [join $removed "\n"]
-close $file
 
 # Constant outputs keep their own tie cell, which follows its pin to the
 # east edge; a tie 370 um from its pin breaks the slew limit
@@ -376,6 +373,58 @@ proc cone {start direction limit} {
   }
   dict keys $seen
 }
+
+# The base's hold buffers behind the write inputs go: their pins now stand
+# 300 to 400 um away, and that wire covers the hold that the buffers gave.
+# The hold repair below puts back any that are still needed.
+proc bypass_buffer {block inst} {
+  global changed removed
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "eco: [$inst getName] drives a port"
+  }
+  set loads [signal_loads $output]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  # Registers are dont_touch, which bars the reconnection of their D pin
+  foreach iterm $loads {
+    set load  [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $touch
+  }
+  lappend removed [$inst getName]
+  lappend changed [$input getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+global_route -start_incremental
+set hold_removed 0
+foreach bterm [$block getBTerms] {
+  if {![string match wr_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach name [cone [$bterm getNet] forward 40] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match hold* $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    bypass_buffer $block $inst
+    incr hold_removed
+  }
+}
+global_route -end_incremental
+utl::info FLW 964 "ECO: $hold_removed hold buffers behind the write inputs removed"
+set file [open $out/3_removed.txt w]
+puts $file [join $removed "\n"]
+close $file
 
 # Cones by group: behind the write outputs, ahead of the write inputs and
 # ahead of the fill read data inputs
@@ -485,7 +534,11 @@ dict for {group cells} $groups {
     }
   }
 }
-open_only $block [concat [dict keys $reach] $new_cells]
+# Hold is repaired behind the moved pins only. On the global routes the
+# fill read data inputs read 35 ps less hold at FF than the base's
+# extraction (-16.0 against +19.1 ps), and their repair there added hold
+# buffers that cost 111 ps of setup at SS after extraction.
+open_only $block [concat [dict get $groups write] [dict get $groups inputs] $new_cells]
 repair_timing -hold -hold_margin $::env(MCI_ECO_HOLD_MARGIN) -setup_margin 0 \
   -skip_pin_swap -skip_gate_cloning -skip_last_gasp
 
