@@ -102,7 +102,7 @@ bump-sources: FORCE
 	@python3 scripts/bump_sources.py --def $(call check_def,mci_part) --partition $(PART_SUPPLY_SEGMENT)
 
 check-bump-sources: FORCE
-	python3 scripts/bump_sources.py --def $(call check_def,mci_top) --check signoff/mci_top.toml
+	python3 scripts/bump_sources.py --def $(call check_def,mci_top) --check signoff/mci_top.common.toml
 	python3 scripts/bump_sources.py --def $(call check_def,mci_part) --partition $(PART_SUPPLY_SEGMENT) \
 	  --check signoff/mci_part.toml
 
@@ -137,10 +137,10 @@ test-target-scripts: FORCE
 	  test $$? -eq 2 || { echo "test-target-scripts: missing figure not caught"; exit 1; }
 	python3 scripts/check_ir_share.py --level $(subst part_sound,none,$(part_share)) --level $(top_share); \
 	  test $$? -eq 2 || { echo "test-target-scripts: missing report not caught"; exit 1; }
-	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.0, /' signoff/mci_top.toml > $(target_bad)/moved_source.toml
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.0, /' signoff/mci_top.common.toml > $(target_bad)/moved_source.toml
 	python3 scripts/bump_sources.py --def $(top_def) --check $(target_bad)/moved_source.toml; \
 	  test $$? -eq 1 || { echo "test-target-scripts: moved bump source not caught"; exit 1; }
-	python3 scripts/bump_sources.py --def $(target_bad)/part_cut.def --check signoff/mci_top.toml; \
+	python3 scripts/bump_sources.py --def $(target_bad)/part_cut.def --check signoff/mci_top.common.toml; \
 	  test $$? -eq 1 || { echo "test-target-scripts: DEF without straps not caught"; exit 1; }
 	@echo "test-target-scripts: PASS"
 

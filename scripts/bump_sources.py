@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # bump_sources.py  Modelled bump sites as the top's [power] sources
 # -----------------------------------------------------------------------------
-"""Write the [power] sources of signoff/mci_top.toml from the top's DEF.
+"""Write the [power] sources of signoff/mci_top.common.toml from the top's DEF.
 
 The bumps are modelled on a checkerboard: a pad every 20 um in both
 directions, VDD and VSS alternating, so that each rail has a pad every 40 um
