@@ -50,3 +50,29 @@ test-check-eco-sdc:
 	python3 scripts/check_eco_sdc.py constraints/mci_top_func.sdc > /dev/null; test $$? -eq 1
 	python3 scripts/check_eco_sdc.py constraints/mci_top_shift.sdc > /dev/null; test $$? -eq 1
 	@echo "test-check-eco-sdc: PASS"
+
+# =============================================================================
+# ECO cap
+# =============================================================================
+
+ECO_CAP_REPORT ?= $(SIGNOFF_OUT)/mci_top-eco/report.json
+ECO_CAP_BAD    ?= $(BUILD)/mci_top_eco/cap_bad
+
+.PHONY: check-eco-cap test-check-eco-cap
+
+# Added and moved instances from the sign-off run's frozen figures, against
+# the base's own instances less fill, decap and tap cells
+check-eco-cap:
+	python3 scripts/check_eco_cap.py $(ECO_CAP_REPORT) $(BUILD)/mci_top/mci_top.def
+
+# The same report with 4,000 more added cells, and one without the frozen
+# figures, must each fail
+test-check-eco-cap:
+	rm -rf $(ECO_CAP_BAD) && mkdir -p $(ECO_CAP_BAD)
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks']['frozen']['figures']['cells_added']['value'] += 4000; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(ECO_CAP_REPORT) $(ECO_CAP_BAD)/over.json
+	! python3 scripts/check_eco_cap.py $(ECO_CAP_BAD)/over.json $(BUILD)/mci_top/mci_top.def
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); del r['checks']['frozen']['figures']['cells_moved']; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(ECO_CAP_REPORT) $(ECO_CAP_BAD)/missing.json
+	! python3 scripts/check_eco_cap.py $(ECO_CAP_BAD)/missing.json $(BUILD)/mci_top/mci_top.def
+	@echo "test-check-eco-cap: PASS"
