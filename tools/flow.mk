@@ -144,7 +144,7 @@ equiv-%: FORCE
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(call design_field,$*,top)'"; \
 	  echo "verilog_design2_top: '$(call design_field,$*,top)'"; \
-	  echo "liberty_files: [$(call commas,$(slow_libs) $(call macro_libs,$*))]"; \
+	  echo "liberty_files: [$(call commas,$(abspath $(slow_libs) $(call macro_libs,$*)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \

@@ -96,12 +96,14 @@ test-scan-check-mci_top: FORCE
 # in a SPEF path stands for SS or FF, as in sign-off's parasitics/CORNER.spef.
 # Paths between registers and paths at the top's ports are judged, the
 # latter against the mean clock arrival of the top's own registers. An
-# optional sixth argument of flat_session replaces the mode's SDC.
+# optional sixth argument of flat_session replaces the mode's SDC, and
+# FLAT_SDC_STEM names another revision's SDCs.
 FLAT_TOP_NETLIST  ?= $(BUILD)/mci_top/mci_top_final.v
 FLAT_PART_NETLIST ?= $(BUILD)/mci_part/mci_part_final.v
 FLAT_TOP_SPEF     ?= $(call orfs_results,mci_top)/6_final.spef
 FLAT_PART_SPEF    ?= $(call orfs_results,mci_part)/6_final.spef
 FLAT_OUT          ?= $(BUILD)/mci_top/flat
+FLAT_SDC_STEM     ?= constraints/mci_top
 
 flat_session = MCI_FLAT_CORNER=$(1) MCI_FLAT_MODE=$(2) \
                MCI_FLAT_LIBS="$(call corner_libs,$(1)) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_128x64.lib" \
@@ -110,7 +112,7 @@ flat_session = MCI_FLAT_CORNER=$(1) MCI_FLAT_MODE=$(2) \
                MCI_FLAT_BLOCK_NETLIST=$(FLAT_PART_NETLIST) \
                MCI_FLAT_INSTANCES="u_part0 u_part1 u_part2 u_part3" \
                MCI_FLAT_TYPICAL_ONLY=fakeram7_128x64 \
-               MCI_FLAT_SDC=$(or $(6),constraints/mci_top_$(2).sdc) \
+               MCI_FLAT_SDC=$(or $(6),$(FLAT_SDC_STEM)_$(2).sdc) \
                MCI_FLAT_TOP_SPEF=$(subst CORNER,$(1),$(3)) \
                MCI_FLAT_BLOCK_SPEF=$(subst CORNER,$(1),$(4)) \
                MCI_FLAT_OUT=$(5)/$(2)_$(1) \
