@@ -76,3 +76,16 @@ test-check-eco-cap:
 	  $(ECO_CAP_REPORT) $(ECO_CAP_BAD)/missing.json
 	! python3 scripts/check_eco_cap.py $(ECO_CAP_BAD)/missing.json $(BUILD)/mci_top/mci_top.def
 	@echo "test-check-eco-cap: PASS"
+
+# =============================================================================
+# ECO picture
+# =============================================================================
+
+ECO_PICTURE ?= $(ECO_DIR)/mci_top_eco_layout.png
+
+.PHONY: picture-eco-mci_top
+
+picture-eco-mci_top:
+	python3 scripts/layout_picture.py --def $(ECO_DIR)/mci_top_eco.def \
+	  --lef $(call level_lefs,mci_top) --config flow/mci_top/config.mk \
+	  --width 1000 --out $(ECO_PICTURE)

@@ -79,10 +79,13 @@ test-check-eco-partitions:
 # From the flat timing on sign-off's parasitics, which make signoff runs
 PORT_BUDGETS_FLAT ?= $(BUILD)/mci_top/flat_signoff
 
-.PHONY: port-budgets test-port-budgets
+.PHONY: port-budgets port-budgets-eco test-port-budgets
 
 port-budgets:
 	python3 scripts/port_budgets.py $(PORT_BUDGETS_FLAT) --output constraints/mci_part_budgets_base.txt
+
+port-budgets-eco:
+	python3 scripts/port_budgets.py $(ECO_DIR)/flat_signoff --output constraints/mci_part_budgets_eco.txt
 
 # A number spoilt in one session's file and a missing file must each fail
 test-port-budgets:
