@@ -161,6 +161,27 @@ buffers. The write channel's output flops have no clock gate and are
 clocked no later than the mean clock arrival of the macro's registers, from
 which the budgets above count.
 
+In the ECO revision the fill read data inputs (``fill_rvalid``,
+``fill_rdata``, ``fill_rid``, ``fill_rresp``) and the write channel's
+outputs take 52 % outside (461.76 ps) and 400 ps inside. The other
+``fill_*`` and ``wr_*`` ports keep 40 %.
+
+7.1 Partition port budgets
+--------------------------
+
+A chip team that builds its own top around ``mci_part`` needs the budgets
+that the partition was closed with in this macro. For each partition port,
+``constraints/mci_part_budgets_base.txt`` and
+``constraints/mci_part_budgets_eco.txt`` give the input and output delays in
+ps and in percent of the port's clock, in both modes at SS and FF. They are
+read from the flat timing of each revision on sign-off's parasitics, are the
+worst over the four copies, and count from the partition's register nearest
+the mean clock arrival, as the partition's SDC does. An input's figure is
+its data arrival and an output's the time that the outside needs, so they
+go into ``set_input_delay`` and ``set_output_delay`` against that register's
+clock pin as they stand. ``make port-budgets`` and ``make port-budgets-eco``
+write them from ``make signoff``'s flat timing.
+
 8 Pins and power
 ================
 
@@ -185,7 +206,10 @@ write channel face the frame-store router on the north edge.
    ``fab_e_*``                           east    south part, at the corridor
    ====================================  ======  ===============================
 
-The pin order of each group is given in the macro's LEF.
+The pin order of each group is given in the macro's LEF and in the pin
+order file of each revision. In the ECO revision the ``wr_*`` pins stand on
+the east edge on M6, in the upper half and within the strip's height, and
+every other pin keeps its place.
 
 8.2 Power feed
 --------------
@@ -211,52 +235,74 @@ The ECO revision follows the next chip floorplan, which moves the
 frame-store router. It differs from the base revision in the points below,
 and everything else stays as in the base.
 
-* The write channel pins (``wr_*``) move to the upper half of the east
-  edge, within the height of the north strip.
-* The fill read data input delay rises from 40 % to 52 % of the
-  ``clk_core`` period (462 ps outside, about 400 ps inside).
-* The write channel output delay rises from 40 % to 52 % (462 ps outside,
-  about 400 ps inside).
-* The fill request outputs and the write channel inputs stay at 40 %.
+.. table:: Differences between the revisions
 
-The ECO revision keeps the base revision's clock tree cell for cell and
-leaves the partitions as routed. It is proved equivalent to the frozen RTL.
-The ECO revision has not been built yet. Trials of its stages on the base
-miss the 52 % budgets at SS (write outputs by 34 ps, fill read data by
-74 ps) and the 40 % of ``wr_awready`` and ``wr_wready`` by 171 ps, so its
-pin positions and budgets are not yet offered to the chip.
+   ==============================  ========================  ==========================
+   Item                            Base revision             ECO revision
+   ==============================  ========================  ==========================
+   ``wr_*`` pins (305)             north edge, west third,   east edge, upper half,
+                                   M4 and M6                 within the strip, M6
+   ``fill_r*`` input delay         40 % (355.2 ps)           52 % (461.76 ps)
+   ``wr_*`` output delay           40 % (355.2 ps)           52 % (461.76 ps)
+   ``fill_ar*`` outputs and        40 %                      40 %
+   ``wr_*`` inputs
+   pin order file                  ``flow/mci_top/           ``flow/mci_top/eco/
+                                   pin_order.txt``           pin_order.txt``
+   SDC                             ``mci_top_MODE.sdc``      ``mci_top_eco_MODE.sdc``
+   ==============================  ========================  ==========================
+
+The ECO revision is made from the base's routed database by the scripted
+stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
+clock network cell for cell (1,976 cells, 18,632 sinks, no difference), its
+registers, its logic and its outline, and leaves the partitions as routed:
+their GDS, abstract and timing views are the base's, byte for byte. It adds
+or moves 2.44 % of the top's own instances against a cap of 6 %.
+
+The ECO revision is not signed off. Its sign-off run (configuration
+``mci_top-eco``) fails setup at SS on ``wr_awready`` and ``wr_wready``
+(-162.8 ps at 40 %), on the fill read data inputs at 52 % and on two write
+outputs at 52 % (-33.0 ps), and at TT by 7.2 ps on one ready path; hold
+passes at every corner. The ready inputs reach the write path's load
+enables from the east edge, which takes a register slice on AW and W in the
+RTL. The chip can use the ECO revision's views for floorplanning and early
+timing, but must not tape out with it until a revision that passes is
+delivered.
 
 10 Hand-off views
 =================
 
-``make handoff-base`` writes the base revision's views into
-``build/handoff/base``, from the routed layouts and the sign-off run of
-``make signoff``. The folder holds the files below, and ``manifest.txt``
-gives each file's size and SHA-256, the commit and the sign-off runs.
+``make handoff`` writes the views of both revisions, into
+``build/handoff/base`` and ``build/handoff/eco``, from the routed layouts and
+the sign-off runs of ``make signoff``. Each folder holds the files below,
+and its ``manifest.txt`` gives each file's size and SHA-256, the commit and
+the sign-off runs that made them.
 
-.. table:: Hand-off views, base revision
+.. table:: Hand-off views of each revision
 
-   ===============================  =================================================
-   File                             Contents and use
-   ===============================  =================================================
-   ``gds/mci_top.gds``              merged layout of the macro, partitions included,
-                                    for the chip's GDS merge and checks
-   ``gds/mci_part.gds``             the partition's layout, as merged into the top
-   ``lef/mci_top.lef``              abstract for chip placement and routing; every
-                                    layer that the macro uses is blocked over its area
-   ``lef/mci_part.lef``             the abstract that the top was built with
-   ``lib/mci_top_CORNER.lib``       timing views at slow, typical and fast, written
-                                    one corner a session from the sign-off parasitics
-   ``lib/mci_part_CORNER.lib``      the partition's views that the top was timed with
-   ``netlist/LEVEL.v``,             gate netlists without and with supply pins, for
-   ``netlist/LEVEL_pg.v``           gate-level simulation and the chip's LVS
-   ``spef/LEVEL_CORNER.spef``       sign-off parasitics at SS, TT and FF
-   ``sdc/LEVEL_MODE.sdc``           constraints of the functional and shift modes
-   ===============================  =================================================
+   ===================================  =================================================
+   File                                 Contents and use
+   ===================================  =================================================
+   ``gds/mci_top.gds``                  merged layout of the macro, partitions included,
+                                        for the chip's GDS merge and checks
+   ``gds/mci_part.gds``                 the partition's layout, as merged into the top
+   ``lef/mci_top.lef``                  abstract for chip placement and routing; every
+                                        layer that the macro uses is blocked over its area
+   ``lef/mci_part.lef``                 the abstract that the top was built with
+   ``lib/mci_top_CORNER.lib``           timing views at slow, typical and fast, written
+                                        one corner a session from the sign-off parasitics
+   ``lib/mci_part_CORNER.lib``          the partition's views that the top was timed with
+   ``netlist/LEVEL.v``,                 gate netlists without and with supply pins, for
+   ``netlist/LEVEL_pg.v``               gate-level simulation and the chip's LVS
+   ``spef/LEVEL_CORNER.spef``           sign-off parasitics at SS, TT and FF
+   ``sdc/LEVEL_MODE.sdc``               constraints of the functional and shift modes
+   ``text/mci_part_budgets.txt``        the partition port budgets of the revision
+                                        (section 7)
+   ``text/mci_top_pin_order.txt``       edge, order, layer and place of every pin
+   ===================================  =================================================
 
 The timing views hold the tree's own latency, with no clock source
 latency, and were written from the functional SDC without its driving
 cell, so that a chip-level timer adds its own. The writer leaves out path
 exceptions with ``-through`` or ``-to``, so the views may be tighter than
-the macro on those paths. The ECO revision's views are not written
-(``make handoff-eco`` fails), since that revision is not built.
+the macro on those paths. The partition's files are the same in both
+folders, which ``make check-eco-partitions`` shows from the two manifests.
