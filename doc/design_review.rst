@@ -397,3 +397,77 @@ after these changes.
      - A picture script draws macros, cells by unit, pins by interface,
        the stations and the ECO band.
      - picture-routed-mci_top, picture-mci_part
+
+7 ECO review
+============
+
+The ECO revision was built from the base's routed database and signed off
+as ``mci_top-eco``. The findings are listed below with the runs that cover
+them. The run ``eco_revision`` is that sign-off, on the build folder of the
+base's clean-checkout sign-off; a whole ``make signoff`` from a clean
+checkout with the ECO in it was not run.
+
+.. list-table:: ECO review
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - On the global routes the fill read data inputs read 35 ps less hold
+       at FF than the base's extraction (-16.0 against +19.1 ps). The
+       ECO's hold repair added hold buffers on them that cost up to 111 ps
+       of setup at SS once extracted.
+     - high
+     - Hold is repaired only behind the moved pins. Fill read data at SS
+       went from -73.8 to -63.6 ps in the ECO's own reports; hold passes at
+       every corner in sign-off.
+     - eco_revision
+   * - ER-2
+     - The base's hold buffers behind ``wr_bvalid`` (five BUFx2, 125 ps at
+       SS) stayed after the pin moved 300 to 400 um away, and the response
+       inputs missed by 73.6 ps.
+     - medium
+     - The base's hold buffers behind the moved inputs are removed (six)
+       before the repair, which puts back those still needed. The response
+       inputs meet with +34.3 ps in sign-off.
+     - eco_revision
+   * - ER-3
+     - ``wr_awready`` and ``wr_wready`` miss their 40 % by 162.8 ps at SS
+       and one path by 7.2 ps at TT: from the east edge they reach the load
+       enables of 290 output registers through about 357 ps of logic and
+       buffers.
+     - high
+     - None in the ECO, whose logic is frozen. A register slice on AW and W
+       in the RTL of the base is the fix; it was not built, so the ECO
+       revision is not signed off.
+     - eco_revision (slack fails), signoff/pending
+   * - ER-4
+     - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519
+       ends. The base itself reads -55.8 ps under the ECO's SDC on its own
+       extraction (``make eco-report-base``): the capture registers take
+       their clock up to 86 ps before the reference register, behind the
+       base's hold buffers.
+     - high
+     - None in the ECO. Laying out the base against the ECO's budgets on
+       these ports, with sign-off at 40 %, was not built.
+     - eco_revision, eco-report-base
+   * - ER-5
+     - Two write outputs miss 52 % by 33.0 ps at SS: their registers stand
+       280 to 390 um from the new pins.
+     - medium
+     - None beyond the ECO's driver sizing. Fences of the output registers
+       between both pin sets broke the base's global route (HR-1).
+     - eco_revision
+   * - ER-6
+     - Sign-off's reader does not take the router's database (schema 0.139
+       against 0.129), so ``[frozen]`` could not start from the base's
+       routed database.
+     - low
+     - ``[frozen]`` starts from the base's routed DEF, which the base's
+       sign-off reads. Ports, clock tree, logic and outline pass with no
+       change.
+     - eco_revision
