@@ -907,15 +907,17 @@ to the fill pins, and their clock arrival has no budget. Placing the
 output registers between both pin positions was tried with two fences and
 broke the base's global route, so it is not built.
 
-The ECO itself runs as scripted stages on a copy of the routed base, with
-the pin order files of both revisions. Its trial on the base misses: the
-write outputs read -33.5 ps at SS and 52 % (two ports), the fill read data
--73.8 ps, and ``wr_awready`` and ``wr_wready`` -170.7 ps at their 40 %.
-The ready inputs reach the write path's load enables and counters from
-the east edge, and only a register slice on the AW and W channels would
-shorten that. The slice is an RTL change and is not built. The fill inputs
-need the base to be laid out against the ECO's budgets on those ports,
-which is not built either, so the base is not yet ready for the ECO.
+The ECO revision is built by scripted stages from the base's routed
+database, with the pin order files of both revisions, and is signed off as
+its own configuration. It keeps the clock network and the partitions and
+adds or moves 2.44 % of the top's own instances. It misses its timing at
+SS: ``wr_awready`` and ``wr_wready`` by 162.8 ps at their 40 %, the fill
+read data by 55.1 ps and two write outputs by 33.0 ps at 52 %. The ready
+inputs reach the write path's load enables from the east edge, and only a
+register slice on the AW and W channels would shorten that. The slice is
+an RTL change and is not built. The fill inputs need the base to be laid
+out against the ECO's budgets on those ports, which is not built either,
+so the base is not yet ready for the ECO.
 
 13 Protocol models
 ==================
