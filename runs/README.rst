@@ -37,4 +37,5 @@ in the last column.
    ECO trial, third       ECO route     -170.7      n/a          +2.1 FF   165 edges   0      159,521 die      eco_trial.rst
    partition sign-off     GDS           +44.2       0            +9.1      2 edges     0      22,885 die       signoff_handoff.rst
    top sign-off           GDS           +38.7       0            +1.6      127 edges   0      159,521 die      signoff_handoff.rst
+   ECO revision sign-off  GDS           -162.8      -71,150      +1.5      225 edges   0      159,521 die      eco.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
