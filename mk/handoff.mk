@@ -65,7 +65,8 @@ check-eco-partitions:
 # one without the partition's LEF, must each fail
 test-check-eco-partitions:
 	rm -rf $(HANDOFF_ROOT)/bad && mkdir -p $(HANDOFF_ROOT)/bad
-	sed -E 's/^( +[0-9]+  )([0-9a-f])([0-9a-f]{63}  gds\/mci_part.gds)$$/\1X\3/' $(HANDOFF_ROOT)/eco/manifest.txt > $(HANDOFF_ROOT)/bad/digest.txt
+	awk '$$3 == "gds/mci_part.gds" { first = substr($$2, 1, 1); $$2 = (first == "0" ? "1" : "0") substr($$2, 2) } { print }' \
+	  $(HANDOFF_ROOT)/eco/manifest.txt > $(HANDOFF_ROOT)/bad/digest.txt
 	! cmp -s $(HANDOFF_ROOT)/eco/manifest.txt $(HANDOFF_ROOT)/bad/digest.txt
 	! python3 scripts/compare_manifests.py $(HANDOFF_ROOT)/base/manifest.txt $(HANDOFF_ROOT)/bad/digest.txt $(HANDOFF_PART_FILES)
 	grep -v ' lef/mci_part.lef$$' $(HANDOFF_ROOT)/eco/manifest.txt > $(HANDOFF_ROOT)/bad/missing.txt
