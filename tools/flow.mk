@@ -125,7 +125,26 @@ export-%: FORCE
 # scan outputs, which the RTL ties low, are taken off both sides.
 # EQ_NETLIST and EQ_SUFFIX prove another netlist of the level, such as the
 # routed ECO's, in a folder of its own
+#
+# Keys that let something off (* in eqcheck --help), and why each is given:
+# - mode: replace, since registers are free (merged and gated by synthesis),
+#   and each power-up of the netlist need only act as one of the RTL.
+# - coarse_cells: true, since the reference is gatesyn ref's word-level print.
+# - constants: scan_en is held at 0, since the proof is of functional mode.
+# - reset_cycles (LEVEL_EQ_RESET, LEVEL_EQ_RESET_CYCLES): the named reset is
+#   held for so many ticks that every register it reaches is set, since
+#   registers without a reset power up in any state in both designs.
+# - clock_gates: as_enables (LEVEL_EQ_CLOCK_GATES), since the level's clock
+#   gates were inferred from enables of the RTL, as gatesyn's write_hints
+#   says the job needs.
+# - control_rule: off (LEVEL_EQ_CONTROL_RULE), since with several clocks the
+#   rule keeps the synthesis ladder from use; pulses on clocks and resets and
+#   the clock crossings are then not checked here, but by timing and signoff.
+# A level that sets none of these proves what the partition does.
 eq_dir = $(realpath $(BUILD))/$(1)/eqcheck$(EQ_SUFFIX)
+
+# {a: 0, b: 0} from "a:0 b:0"
+eq_map = {$(subst :,: ,$(call commas,$(1)))}
 
 equiv-%: FORCE
 	@test -f $(or $(EQ_NETLIST),$(BUILD)/$*/$*_place_eq.v) || (echo "equiv-$*: run export-$* first"; exit 1)
@@ -150,6 +169,10 @@ equiv-%: FORCE
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call commas,$(call design_field,$*,clocks all port))]"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $($*_EQ_RESET),echo "reset: $(call eq_map,$($*_EQ_RESET))"; \
+	                      echo "reset_cycles: $($*_EQ_RESET_CYCLES)";) \
+	  $(if $($*_EQ_CLOCK_GATES),echo "clock_gates: $($*_EQ_CLOCK_GATES)";) \
+	  $(if $($*_EQ_CONTROL_RULE),echo "control_rule: $($*_EQ_CONTROL_RULE)";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \

@@ -14,6 +14,13 @@ mci_top_BLACKBOXES  = mci_part
 mci_top_CLOCK_GATING = 1
 mci_top_MACRO_LIBS  = $(MCI_PART_VIEWS)/mci_part_slow.lib
 mci_top_MACRO_LEFS  = $(MCI_PART_VIEWS)/mci_part.lef
+# eqcheck at the top: both resets named, held for the 8 ticks after which
+# no more registers are set; the inferred clock gates read as enables; the
+# control rule off for the three clocks (tools/flow.mk says why)
+mci_top_EQ_RESET        = rst_core_n:0 rst_apb_n:0
+mci_top_EQ_RESET_CYCLES = 8
+mci_top_EQ_CLOCK_GATES  = as_enables
+mci_top_EQ_CONTROL_RULE = off
 mci_top_LAYOUT_INPUTS = $(MCI_PART_VIEWS)/mci_part.lef $(MCI_PART_VIEWS)/mci_part_slow.lib \
                         $(MCI_PART_VIEWS)/mci_part_fast.lib $(BUILD)/mci_part/mci_part.gds
 
