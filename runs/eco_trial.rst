@@ -54,9 +54,10 @@ clock 13.5 ps after the reference register and the route to the east edge
 is unchanged. Fencing the output registers between both pin sets was laid
 out twice and dropped (section 4).
 
-``make eco-mci_top`` runs the stages in ``build/eco_trial/eco`` and the
-reports after them. The stages are listed below, each with the database it
-saves.
+In these trials ``make eco-mci_top`` ran the stages in
+``build/eco_trial/eco`` and the reports after them. The stages are listed
+below, each with the database it saved. They now build the ECO revision
+in ``build/mci_top_eco`` (run record of the ECO revision).
 
 .. table:: ECO stages
 
