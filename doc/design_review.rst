@@ -471,3 +471,17 @@ checkout with the ECO in it was not run.
        sign-off reads. Ports, clock tree, logic and outline pass with no
        change.
      - eco_revision
+   * - ER-7
+     - The proof of the routed ECO netlist against the RTL by the team's
+       equivalence tool ends undecided at the top: no relation between the
+       registers was found within 3,600 s, with 528 registers and the
+       inferred clock gates unpaired.
+     - medium
+     - Both resets named for 8 ticks, clock gates read as enables and the
+       control rule off for the three clocks, each with its reason. Three
+       runs ended undecided (813, 2,389 and 2,405 s, the last with
+       registers that no reset sets chosen after it), so the proof stays
+       open. Sign-off's own equivalence checks pass: the ECO netlist
+       against the base's synthesis (equiv, 6 items) and against the RTL
+       (rtl, 7 items).
+     - eco-equiv, eco_revision
