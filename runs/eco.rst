@@ -199,7 +199,19 @@ routing ended with no violation, and sign-off's routing check passed with
   keeps its nets' wires, so the parasitics after ``replace_cell`` are
   suspect.
 
-7 Not run
+7 Equivalence
+=============
+
+Sign-off's ``equiv`` check proved the ECO netlist against the base's
+synthesis (6 items) and its ``rtl`` check against the RTL (7 items). The
+team's equivalence tool did not decide it: ``make eco-equiv`` exports the
+routed ECO netlist and runs the top's proof, which ended INCONCLUSIVE three
+times (813 s with the partition's settings; 2,389 s with both resets named,
+clock gates read as enables and the control rule off; 2,405 s with
+registers that no reset sets chosen after it), with 528 registers and the
+inferred clock gates unpaired. It stays open in ``signoff/pending``.
+
+8 Not run
 =========
 
 * ``make signoff`` from a clean checkout with the ECO in it was not run: the
