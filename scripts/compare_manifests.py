@@ -8,7 +8,7 @@ import re
 import sys
 
 ENTRY = re.compile(r"^\s*(\d+)\s+([0-9a-f]{64})\s+(\S+)$")
-HEADER = re.compile(r"^(revision|commit|run)\s|^\s*size\s+sha256\s+file$")
+HEADER = re.compile(r"^#|^(revision|commit|run)\s|^\s*size\s+sha256\s+file$")
 
 
 class ManifestError(Exception):
