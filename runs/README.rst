@@ -38,4 +38,6 @@ in the last column.
    partition sign-off     GDS           +44.2       0            +9.1      2 edges     0      22,885 die       signoff_handoff.rst
    top sign-off           GDS           +38.7       0            +1.6      127 edges   0      159,521 die      signoff_handoff.rst
    ECO revision sign-off  GDS           -162.8      -71,150      +1.5      225 edges   0      159,521 die      eco.rst
+   partition release      GDS           +44.2       0            +9.1      2 edges     0      22,885 die       release_1_0.rst
+   top release            GDS           +38.7       0            +1.6      127 edges   0      159,521 die      release_1_0.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
