@@ -156,7 +156,8 @@ Outputs come from flops and inputs go into flops placed next to their pins,
 with two exceptions. The ready inputs of the AXI master channels
 (``fill_arready``, ``wr_awready`` and ``wr_wready``) drive the load enables
 of their output registers directly, so the macro can transfer in
-consecutive cycles. The pass-through pins reach the stations by wire and
+consecutive cycles; on the write channel, a skid entry behind the output
+registers keeps the ready inputs from the logic behind. The pass-through pins reach the stations by wire and
 buffers. The write channel's output flops have no clock gate and are
 clocked no later than the mean clock arrival of the macro's registers, from
 which the budgets above count.

@@ -208,7 +208,9 @@ x + 8 to x + 15. A row's address may be sent before, with or after its data,
 as AXI allows; the block sends the address no later than the first beat.
 Rows of one block leave in order; rows of different partitions interleave
 in any order, and the memory must accept that. ``wr_awready`` and
-``wr_wready`` drive the load enables of their output registers directly.
+``wr_wready`` drive the load enables of their output registers directly; a
+skid entry behind each channel's output registers keeps them from the logic
+behind (a register slice).
 The ``rst_core_n`` reset is also the reset of this interface and of the
 fill read interface at the interconnect.
 

@@ -331,6 +331,22 @@ containers, which are 0 in every output. Beat 0 carries address bits 31:16
 and beat 1 carries bits 15:6 in pixels 0 to 4. Those bits are cleared again
 on the bus.
 
+The AW and W channels each end in a register slice: the output registers
+that drive the ports and a skid entry of the same width (26 address bits;
+240 pixel bits and WLAST). The write path hands a beat to a slice while the
+slice's skid entry is empty, which it reads from a register. The beat goes
+straight into the output registers when they are empty or their beat is
+being taken, and into the skid entry otherwise; the output registers take
+the skid entry first once their beat is taken. ``wr_awready`` and
+``wr_wready`` therefore drive only the output registers' load enables, the
+valid flops, the skid entries' valid flops and the stall count. Beats still
+leave in consecutive cycles, and a beat takes no extra cycle while the
+channel takes every beat; a stall reaches the write path one cycle later,
+once the skid entry holds a beat. The W output registers load in every
+cycle in which they are empty or taken, also when no beat comes
+(``wr_wvalid`` then falls), so that the write path's decisions stay off
+their load enables. The AW output register loads beats only.
+
 The write path returns one ``res_credit`` pulse a cycle per partition and
 keeps a count of credits owed when it takes four pairs at once. The address
 and data valid flops and ``wr_bready`` follow the synchronized core reset.

@@ -141,6 +141,16 @@ module mci_write_path (
   logic [29:0]  w_pixel_q [8];
   logic [29:0]  w_source [8];
   logic         w_last_next;
+  logic [25:0]  aw_source;
+
+  logic         aw_out_load;
+  logic         w_out_load;
+  logic         aw_out_take;
+  logic         aw_skid_valid;
+  logic         w_skid_valid;
+  logic [25:0]  aw_skid_q;
+  logic [29:0]  w_skid_q [8];
+  logic         w_skid_last;
 
   logic         bvalid_q;
   logic         berror_q;
@@ -237,8 +247,11 @@ module mci_write_path (
   // Row mover
   // ---------------------------------------------------------------------------
 
-  assign load_aw = !wr_awvalid || wr_awready;
-  assign load_w  = !wr_wvalid || wr_wready;
+  // The mover hands a beat to the AW or W register slice while the slice's
+  // skid entry is empty. Both are registered, so no ready input reaches the
+  // mover's decisions or its data multiplexers.
+  assign load_aw = !aw_skid_valid;
+  assign load_w  = !w_skid_valid;
 
   // Rows go straight to the channel only while the write buffers are empty.
   // A row is stored only while the channel stalls, and then only if the
@@ -457,30 +470,28 @@ module mci_write_path (
   end
 
   // ---------------------------------------------------------------------------
-  // AW and W output registers
+  // AW and W register slices
   // ---------------------------------------------------------------------------
 
-  // wr_awready and wr_wready drive these load enables directly, so beats can
-  // go in consecutive cycles.
+  // Each channel ends in a register slice: the output registers that drive
+  // the ports, and a skid entry of the same width. A beat that the mover
+  // hands over goes straight into the output registers when they are free
+  // or being taken, and into the skid entry otherwise; the output registers
+  // take the skid entry first once the port takes their beat. wr_awready
+  // and wr_wready drive only the output registers' load enables, the valid
+  // flops, the skid entries' valid flops and the stall count, so beats can
+  // still go in consecutive cycles, and the mover sees the slices' registered
+  // state only. The W output registers load whenever they are free or their
+  // beat is taken, also in a cycle that brings no beat (wr_wvalid is then
+  // low), which keeps the mover's decisions off their load enables. The AW
+  // output register loads beats only, so that wr_awaddr is never unknown.
   assign aw_load_now  = direct_start || buffered_first;
   assign w_load_now   = direct_start || buffered_first || second_go
                         || (direct_second && load_w);
-  assign awvalid_next = rst_n && (aw_load_now || (wr_awvalid && !wr_awready));
-  assign wvalid_next  = rst_n && (w_load_now || (wr_wvalid && !wr_wready));
   assign w_last_next  = second_go || direct_second;
+  assign aw_source    = direct_start ? source_address : {first_chunk, second_chunk};
 
-  // The address is reset so that no output port is unknown after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aw_address_q <= '0;
-    end else if (direct_start) begin
-      aw_address_q <= source_address;
-    end else if (buffered_first) begin
-      aw_address_q <= {first_chunk, second_chunk};
-    end
-  end
-
-  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_w_pixel
+  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_w_source
     always_comb begin
       if (buffered_first) begin
         w_source[pixel] = ram_rdata[32*pixel +: 30];
@@ -490,10 +501,60 @@ module mci_write_path (
         w_source[pixel] = source_beat[32*pixel +: 30];
       end
     end
+  end
+
+  assign aw_out_load  = !wr_awvalid || wr_awready;
+  assign w_out_load   = !wr_wvalid || wr_wready;
+  assign aw_out_take  = aw_out_load && (aw_skid_valid || aw_load_now);
+  assign awvalid_next = rst_n && (aw_skid_valid || aw_load_now || !aw_out_load);
+  assign wvalid_next  = rst_n && (w_skid_valid || w_load_now || !w_out_load);
+
+  // The skid entries load every handed-over beat, which they keep only while
+  // the output registers hold an earlier one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_skid_valid <= 1'b0;
+      w_skid_valid  <= 1'b0;
+    end else begin
+      aw_skid_valid <= !aw_out_load && (aw_skid_valid || aw_load_now);
+      w_skid_valid  <= !w_out_load && (w_skid_valid || w_load_now);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_load_now) begin
+      aw_skid_q <= aw_source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_load_now) begin
+      w_skid_q    <= w_source;
+      w_skid_last <= w_last_next;
+    end
+  end
+
+  // The address is reset so that no output port is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_address_q <= '0;
+    end else if (aw_out_take) begin
+      aw_address_q <= aw_skid_valid ? aw_skid_q : aw_source;
+    end
+  end
+
+  // The next beat is chosen ahead of the load enable and kept as a node of
+  // its own, so that a ready input meets one multiplexer before the output
+  // registers. Left to synthesis, the choice and the enable became two
+  // gates behind the ready's buffer tree, 92 ps at SS.
+  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_w_pixel
+    (* keep *) logic [29:0] next;
+
+    assign next = w_skid_valid ? w_skid_q[pixel] : w_source[pixel];
 
     always_ff @(posedge clk) begin
-      if (w_load_now) begin
-        w_pixel_q[pixel] <= w_source[pixel];
+      if (w_out_load) begin
+        w_pixel_q[pixel] <= next;
       end
     end
     assign wr_wdata[32*pixel +: 32] = {2'b00, w_pixel_q[pixel]};
@@ -502,8 +563,8 @@ module mci_write_path (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_wlast <= 1'b0;
-    end else if (w_load_now) begin
-      wr_wlast <= w_last_next;
+    end else if (w_out_load) begin
+      wr_wlast <= w_skid_valid ? w_skid_last : w_last_next;
     end
   end
 
