@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/mci_top/config.mk",
     "sdc": [
-      "constraints/mci_top_func.sdc"
+      "constraints/mci_top_eco_func.sdc"
     ]
   },
   "goal": {

@@ -14,7 +14,11 @@ export DESIGN_NAME     = mci_top
 export DESIGN_NICKNAME = mci_top
 export PLATFORM        = asap7
 
-export SDC_FILE = $(MCI_ROOT)/constraints/mci_top_func.sdc
+# The base is built against the ECO's budgets, which equal the base's or
+# are tighter (52 % on the fill read data inputs and the write outputs), so
+# that the ECO starts from a layout that already meets them where its pins
+# do not move; sign-off of the base keeps the base's own constraints
+export SDC_FILE = $(MCI_ROOT)/constraints/mci_top_eco_func.sdc
 
 # Same flavours as the partitions; RVT first keeps taps, ties and hold
 # buffers in RVT
@@ -190,6 +194,11 @@ export SETUP_SLACK_MARGIN = 20
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MCI_FLOW)/global_route.tcl
+
+# Hold misses that extraction finds after the detailed route are repaired
+# on the routed layout, to a margin of 5 ps
+export POST_DETAIL_ROUTE_TCL = $(MCI_FLOW)/route_repair.tcl
+export MCI_ROUTE_HOLD_MARGIN = 5
 
 # =============================================================================
 # Finishing

@@ -1,0 +1,113 @@
+# -----------------------------------------------------------------------------
+# route_repair.tcl  Last hold misses repaired on the routed layout
+# -----------------------------------------------------------------------------
+
+# Extraction after the detailed route can read hold under zero where the
+# global routes read the margin: one fill read data capture register went
+# from over +12.5 ps on the global routes to -5.9 ps at SS once extracted.
+# The routed layout is extracted, every corner reads the same SPEF (ASAP7
+# has one set of extraction rules), and hold is repaired to
+# MCI_ROUTE_HOLD_MARGIN with no setup path taken under zero. Only the new
+# and resized cells are legalized, the nets on their pins lose their wires,
+# and the router routes those again. With no hold miss the layout stays as
+# it is.
+set block [ord::get_db_block]
+set rpt   $::env(REPORTS_DIR)/5_route_repair.rpt
+set spef  $::env(RESULTS_DIR)/5_2_route_repair.spef
+
+proc route_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+route_extract $spef
+
+proc worst_hold {} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "route_repair: no hold path found"
+  }
+  return $worst
+}
+
+set file [open $rpt w]
+set hold_before [worst_hold]
+puts $file [format "hold_before_ps %.2f" $hold_before]
+if {$hold_before >= 0} {
+  puts $file "repair none"
+  close $file
+  utl::info FLW 971 [format "Route repair: worst hold %.2f ps, nothing to repair" $hold_before]
+  return
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+repair_timing -hold -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) -setup_margin 0 \
+  -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+
+# New and resized cells are legalized with every other cell locked
+set changed {}
+set count_added 0
+set count_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr count_added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr count_resized
+  } else {
+    $inst setPlacementStatus LOCKED
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed [$iterm getNet]
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+
+global_route -start_incremental
+set cleared 0
+foreach net [lsort -unique $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt
+
+route_extract $spef
+set hold_after [worst_hold]
+puts $file "added $count_added"
+puts $file "resized $count_resized"
+puts $file "nets_rerouted $cleared"
+puts $file [format "hold_after_ps %.2f" $hold_after]
+close $file
+utl::info FLW 971 [format "Route repair: %d cells added, %d resized, %d nets routed again; worst hold %.2f -> %.2f ps" \
+  $count_added $count_resized $cleared $hold_before $hold_after]
