@@ -145,7 +145,7 @@ module mci_write_path (
 
   logic         aw_out_load;
   logic         w_out_load;
-  logic         aw_out_take;
+  (* keep *) logic [25:0] aw_next;
   logic         aw_skid_valid;
   logic         w_skid_valid;
   logic [25:0]  aw_skid_q;
@@ -484,7 +484,9 @@ module mci_write_path (
   // state only. The W output registers load whenever they are free or their
   // beat is taken, also in a cycle that brings no beat (wr_wvalid is then
   // low), which keeps the mover's decisions off their load enables. The AW
-  // output register loads beats only, so that wr_awaddr is never unknown.
+  // output register takes its own value back when no beat comes, so that
+  // wr_awaddr is never unknown; that choice lies ahead of the load enable
+  // too.
   assign aw_load_now  = direct_start || buffered_first;
   assign w_load_now   = direct_start || buffered_first || second_go
                         || (direct_second && load_w);
@@ -505,7 +507,6 @@ module mci_write_path (
 
   assign aw_out_load  = !wr_awvalid || wr_awready;
   assign w_out_load   = !wr_wvalid || wr_wready;
-  assign aw_out_take  = aw_out_load && (aw_skid_valid || aw_load_now);
   assign awvalid_next = rst_n && (aw_skid_valid || aw_load_now || !aw_out_load);
   assign wvalid_next  = rst_n && (w_skid_valid || w_load_now || !w_out_load);
 
@@ -534,12 +535,17 @@ module mci_write_path (
     end
   end
 
-  // The address is reset so that no output port is unknown after reset
+  // The address is reset so that no output port is unknown after reset.
+  // Its next value is kept as a node of its own ahead of the load enable,
+  // as the W registers' is: with the choice behind the enable, wr_awready
+  // met an OR, an AND and an AO332 before these registers.
+  assign aw_next = aw_skid_valid ? aw_skid_q : (aw_load_now ? aw_source : aw_address_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_address_q <= '0;
-    end else if (aw_out_take) begin
-      aw_address_q <= aw_skid_valid ? aw_skid_q : aw_source;
+    end else if (aw_out_load) begin
+      aw_address_q <= aw_next;
     end
   end
 
