@@ -195,10 +195,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MCI_FLOW)/global_route.tcl
 
-# Hold misses that extraction finds after the detailed route are repaired
-# on the routed layout, to a margin of 5 ps
+# Input ports that lost their buffer in the repairs get one back, and hold
+# misses that extraction finds after the detailed route are repaired on the
+# routed layout, to a margin of 5 ps
 export POST_DETAIL_ROUTE_TCL = $(MCI_FLOW)/route_repair.tcl
 export MCI_ROUTE_HOLD_MARGIN = 5
+export MCI_ROUTE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # =============================================================================
 # Finishing

@@ -5,12 +5,16 @@
 # Extraction after the detailed route can read hold under zero where the
 # global routes read the margin: one fill read data capture register went
 # from over +12.5 ps on the global routes to -5.9 ps at SS once extracted.
-# The routed layout is extracted, every corner reads the same SPEF (ASAP7
-# has one set of extraction rules), and hold is repaired to
-# MCI_ROUTE_HOLD_MARGIN with no setup path taken under zero. Only the new
-# and resized cells are legalized, the nets on their pins lose their wires,
-# and the router routes those again. With no hold miss the layout stays as
-# it is.
+# And the repair on the global routes can take out the buffer behind an
+# input port, which sign-off's electrical check asks for: it did so at
+# wr_bvalid and wr_bresp[1] on one layout. So each input port whose net
+# meets a cell other than a buffer first gets a buffer of
+# MCI_ROUTE_PORT_BUFFER; then the routed layout is extracted, every corner
+# reads the same SPEF (ASAP7 has one set of extraction rules), and hold is
+# repaired to MCI_ROUTE_HOLD_MARGIN with no setup path taken under zero.
+# Only the new and resized cells are legalized, the nets on their pins lose
+# their wires, and the router routes those again. With neither a port
+# buffer nor a hold miss the layout stays as it is.
 set block [ord::get_db_block]
 set rpt   $::env(REPORTS_DIR)/5_route_repair.rpt
 set spef  $::env(RESULTS_DIR)/5_2_route_repair.spef
@@ -44,19 +48,41 @@ proc worst_hold {} {
   return $worst
 }
 
-set file [open $rpt w]
-set hold_before [worst_hold]
-puts $file [format "hold_before_ps %.2f" $hold_before]
-if {$hold_before >= 0} {
-  puts $file "repair none"
-  close $file
-  utl::info FLW 971 [format "Route repair: worst hold %.2f ps, nothing to repair" $hold_before]
-  return
-}
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Input ports whose net meets logic with no buffer between; clock ports and
+# ports without loads stay as they are
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(MCI_ROUTE_PORT_BUFFER) \
+      -buffer_name route_port_buffer
+    lappend port_buffers [$bterm getName]
+  }
+}
+
+set file [open $rpt w]
+set hold_before [worst_hold]
+puts $file "port_buffers [llength $port_buffers] [join $port_buffers { }]"
+puts $file [format "hold_before_ps %.2f" $hold_before]
+if {$hold_before >= 0 && ![llength $port_buffers]} {
+  puts $file "repair none"
+  close $file
+  utl::info FLW 971 [format "Route repair: worst hold %.2f ps, every input port buffered, nothing to repair" $hold_before]
+  return
 }
 repair_timing -hold -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) -setup_margin 0 \
   -skip_pin_swap -skip_gate_cloning -skip_last_gasp
@@ -109,5 +135,5 @@ puts $file "resized $count_resized"
 puts $file "nets_rerouted $cleared"
 puts $file [format "hold_after_ps %.2f" $hold_after]
 close $file
-utl::info FLW 971 [format "Route repair: %d cells added, %d resized, %d nets routed again; worst hold %.2f -> %.2f ps" \
-  $count_added $count_resized $cleared $hold_before $hold_after]
+utl::info FLW 971 [format "Route repair: %d port buffers, %d cells added in all, %d resized, %d nets routed again; worst hold %.2f -> %.2f ps" \
+  [llength $port_buffers] $count_added $count_resized $cleared $hold_before $hold_after]
