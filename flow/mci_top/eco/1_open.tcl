@@ -35,6 +35,4 @@ if {$removed != 1} {
   error "eco: expected one M6 band obstruction, found $removed"
 }
 
-set file [open $out/changed_nets.txt w]
-close $file
 eco_save 1_open

@@ -18,6 +18,6 @@ foreach bterm [$block getBTerms] {
     lappend moved [[$bterm getNet] getName]
   }
 }
-eco_note_nets $moved
+eco_note_nets 2_pins $moved
 utl::info FLW 952 "ECO pins: [llength $moved] nets rerouted globally"
 eco_save 2_pins

@@ -158,40 +158,50 @@ set changed {}
 set removed {}
 global_route -start_incremental
 
-# Inputs first: the buffers behind each pin that led to the old pin go,
-# and two spares stand a third and two thirds of the way from the pin
-# to the loads
+# Inputs first: the buffers that each pin reaches through buffers alone,
+# which took it from the old pin to its loads, go, and two spares stand a
+# third and two thirds of the way from the pin to the loads. With only the
+# single-load chain behind the pin removed, a ready input still crossed
+# three base buffers of 78 ps at SS between the spares and its first gate.
 set index 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match wr_* $name] || [$bterm getIoType] ne "INPUT"} {
     continue
   }
-  set net  [$bterm getNet]
-  set sink $net
-  set chain {}
-  while {[llength [set loads [signal_loads $sink]]] == 1 && [route_buffer [[lindex $loads 0] getInst]]} {
-    set buffer [[lindex $loads 0] getInst]
-    lappend chain $buffer
-    set sink [[$buffer findITerm Y] getNet]
+  set net    [$bterm getNet]
+  set tree   {}
+  set leaves {}
+  set queue  [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue sink]
+    foreach iterm [signal_loads $sink] {
+      set inst [$iterm getInst]
+      if {[route_buffer $inst] && ![llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+        lappend tree $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend leaves $iterm
+      }
+    }
   }
-  lappend removed {*}[lmap inst $chain {$inst getName}]
-  if {[llength $chain]} {
-    set keep [signal_loads $sink]
-    foreach iterm $keep {
-      $iterm disconnect
-    }
-    remove_route_buffers $block $chain
-    set far [odb::dbNet_create $block eco_input_far_$index]
-    foreach iterm $keep {
-      $iterm connect $far
-    }
-  } else {
-    set far [odb::dbNet_create $block eco_input_far_$index]
-    foreach iterm [signal_loads $net] {
-      $iterm disconnect
-      $iterm connect $far
-    }
+  lappend removed {*}[lmap inst $tree {$inst getName}]
+  # Registers are dont_touch, which bars the reconnection of their D pin
+  foreach iterm $leaves {
+    set load  [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $load setDoNotTouch $touch
+  }
+  remove_route_buffers $block $tree
+  set far [odb::dbNet_create $block eco_input_far_$index]
+  foreach iterm $leaves {
+    set load  [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm connect $far
+    $load setDoNotTouch $touch
   }
   lassign [net_centre $far] load_x load_y
   set box [$bterm getBBox]
@@ -335,8 +345,8 @@ utl::info FLW 954 "ECO spares: [expr {2 * $index}] on inputs, [expr {2 * $rank}]
 estimate_parasitics -global_routing
 report_eco_groups $out/3_before_repair
 
-# Repair reaches only the cones of the ECO's ports: the logic behind the
-# write outputs and ahead of the ready and fill read inputs. The global
+# Repair reaches only the cones of the moved ports: the logic behind the
+# write outputs and ahead of the write inputs. The global
 # routes read every other path 30 to 150 ps worse than extraction did, and
 # an open repair added 2,859 buffers and 932 hold buffers across the strip.
 proc cone {start direction limit} {
@@ -507,19 +517,36 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set new_cells {}
 
-# Long wires and slew first, over all cones; this step is never taken back
+# Only the ports' paths count while the cones are repaired. The cones
+# ahead of the output registers also carry paths between registers, which
+# the ECO leaves as the base built them, and the global routes read those
+# far worse than extraction (setup -170 ps against +9.5 ps, hold -8.7 ps
+# against +5.9 ps): a hold buffer that the repair put on one of those data
+# pins cost a ready input 47 ps at SS, and setup repair took its target for
+# out of reach and stopped early. The exceptions hold for the repair only.
+set_false_path -from [all_registers] -to [all_registers]
+set_false_path -hold -from [all_registers]
+
+# Long wires and slew first, over the cones of the moved pins; this step is
+# never taken back. The fill read data pins stay, and their wires were
+# already legal in the base: over their cones the step added BUFx2 drivers
+# on the global routes' estimates that cost up to 100 ps at SS.
 set known [dict create]
 foreach inst [$block getInsts] {
   dict set known [$inst getName] 1
 }
-open_only $block [dict keys $reach]
+open_only $block [concat [dict get $groups write] [dict get $groups inputs]]
 repair_design
 foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]]} {
     lappend new_cells [$inst getName]
   }
 }
-dict for {group cells} $groups {
+# The fill read data cones are left as the base built them: the base is
+# laid out against the ECO's 52 % there, and sizing them on the global
+# routes took hold at SS to -9.8 ps once extracted
+foreach group {write inputs} {
+  set cells [dict get $groups $group]
   set known [dict create]
   foreach inst [$block getInsts] {
     dict set known [$inst getName] 1
@@ -541,17 +568,20 @@ dict for {group cells} $groups {
 open_only $block [concat [dict get $groups write] [dict get $groups inputs] $new_cells]
 repair_timing -hold -hold_margin $::env(MCI_ECO_HOLD_MARGIN) -setup_margin 0 \
   -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+unset_path_exceptions -from [all_registers] -to [all_registers]
+unset_path_exceptions -hold -from [all_registers]
 
 # =============================================================================
-# Drivers on the 52 % paths
+# Drivers on the ECO's paths
 # =============================================================================
 
 # The router's repair left INVx2 and BUFx2 drivers and the BUFx6f spares on
-# the worst write outputs and fill inputs, 50 to 90 ps a stage over the
-# band's long wires. Every buffer and inverter on a path of these groups
-# under the setup margin steps two sizes up, in its own threshold flavour,
-# while the group's worst setup improves and its hold at the fast corner
-# stays above the hold margin; a pass that does neither is taken back.
+# the worst write outputs, 50 to 90 ps a stage over the band's long wires.
+# Every buffer and inverter on a path of the write outputs or the ready
+# inputs under the setup margin steps two sizes up, in its own threshold
+# flavour, while the group's worst setup improves and its hold at the fast
+# corner stays above the hold margin; a pass that does neither is taken
+# back.
 set ladders {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -583,17 +613,24 @@ proc group_worst {group delay corner} {
   get_property [lindex $ends 0] slack
 }
 
+set setup_target [dict create \
+  write_out $::env(MCI_ECO_SETUP_MARGIN) \
+  ready_in  $::env(MCI_ECO_SETUP_MARGIN)]
+set hold_floor [dict create \
+  write_out $::env(MCI_ECO_HOLD_MARGIN) \
+  ready_in  $::env(MCI_ECO_HOLD_MARGIN)]
+
 set sized 0
-foreach group {write_out fill_read} {
+foreach group {write_out ready_in} {
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -global_routing
     set setup_before [group_worst $group max slow]
-    if {$setup_before >= $::env(MCI_ECO_SETUP_MARGIN)} {
+    if {$setup_before >= [dict get $setup_target $group]} {
       break
     }
     set swaps {}
     foreach path [eco_paths $group max slow 400] {
-      if {[get_property $path slack] >= $::env(MCI_ECO_SETUP_MARGIN)} {
+      if {[get_property $path slack] >= [dict get $setup_target $group]} {
         continue
       }
       foreach point [get_property $path points] {
@@ -627,7 +664,9 @@ foreach group {write_out fill_read} {
     estimate_parasitics -global_routing
     set setup_after [group_worst $group max slow]
     set hold_after  [group_worst $group min fast]
-    if {$setup_after <= $setup_before || $hold_after < $::env(MCI_ECO_HOLD_MARGIN)} {
+    if {$setup_after <= $setup_before || $hold_after < [dict get $hold_floor $group]} {
+      utl::info FLW 965 [format "ECO sizing: %s pass %d taken back, %d cells, worst setup %.1f -> %.1f ps, hold at fast %.1f ps" \
+        $group $pass [dict size $swaps] $setup_before $setup_after $hold_after]
       dict for {name swap} $swaps {
         lassign $swap inst from to
         set touch [$inst isDoNotTouch]
@@ -679,7 +718,7 @@ foreach inst [concat $added $resized] {
     }
   }
 }
-eco_note_nets [lsort -unique $changed]
+eco_note_nets 3_repair [lsort -unique $changed]
 utl::info FLW 955 "ECO repair: [llength $added] cells added, [llength $resized] resized"
 
 estimate_parasitics -global_routing

@@ -9,9 +9,13 @@ eco_read_constraints $::env(MCI_ECO_SDC)
 set block [ord::get_db_block]
 set out   $::env(MCI_ECO_DIR)
 
-set file [open [eco_input $out/changed_nets.txt] r]
-set names [lsort -unique [split [string trim [read $file]] "\n"]]
-close $file
+set names {}
+foreach stage {2_pins 3_repair} {
+  set file [open [eco_input $out/changed_nets_$stage.txt] r]
+  lappend names {*}[split [string trim [read $file]] "\n"]
+  close $file
+}
+set names [lsort -unique $names]
 
 # Wires of every net whose pins were moved, added or resized; their guides
 # come from the incremental sessions of the earlier stages

@@ -64,9 +64,12 @@ proc eco_write_cells {block path} {
   close $file
 }
 
-# Nets whose wires the route stage takes out and routes again
-proc eco_note_nets {names} {
-  set file [open $::env(MCI_ECO_DIR)/changed_nets.txt a]
+# Nets whose wires the route stage takes out and routes again, a file for
+# each stage that writes it, so that a stage run again replaces its own
+# list: appended to one file, a second run of the repair stage left the
+# first run's names in it, and the route stage took out other nets' wires
+proc eco_note_nets {stage names} {
+  set file [open $::env(MCI_ECO_DIR)/changed_nets_$stage.txt w]
   foreach name $names {
     puts $file $name
   }
