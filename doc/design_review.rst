@@ -404,8 +404,10 @@ after these changes.
 The ECO revision was built from the base's routed database and signed off
 as ``mci_top-eco``. The findings are listed below with the runs that cover
 them. The run ``eco_revision`` is that sign-off, on the build folder of the
-base's clean-checkout sign-off; a whole ``make signoff`` from a clean
-checkout with the ECO in it was not run.
+base's clean-checkout sign-off; ``eco_closure_slack`` is the sign-off of the
+slack check alone on the ECO of the base with register slices (run record
+of the ECO closure). A whole ``make signoff`` from a clean checkout with the
+ECO in it was not run.
 
 .. list-table:: ECO review
    :header-rows: 1
@@ -441,10 +443,12 @@ checkout with the ECO in it was not run.
        enables of 290 output registers through about 357 ps of logic and
        buffers.
      - high
-     - None in the ECO, whose logic is frozen. A register slice on AW and W
-       in the RTL of the base is the fix; it was not built, so the ECO
-       revision is not signed off.
-     - eco_revision (slack fails), signoff/pending
+     - Register slices on AW and W in the base's RTL, with the output
+       registers' next value kept ahead of their load enable; in the ECO,
+       the buffer trees behind the moved inputs removed whole and only the
+       ports' paths repaired. Still open: ``wr_wready`` misses by 6.3 ps
+       at SS on 8 endpoints in a sign-off run of the slack check alone.
+     - eco_closure_slack, signoff/pending
    * - ER-4
      - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519
        ends. The base itself reads -55.8 ps under the ECO's SDC on its own
@@ -452,16 +456,18 @@ checkout with the ECO in it was not run.
        their clock up to 86 ps before the reference register, behind the
        base's hold buffers.
      - high
-     - None in the ECO. Laying out the base against the ECO's budgets on
-       these ports, with sign-off at 40 %, was not built.
-     - eco_revision, eco-report-base
+     - The base is synthesized and laid out against the ECO's SDC, and the
+       ECO leaves the fill cones as the base built them. They meet 52 % in
+       the slack-only sign-off run. Capture registers moved under their
+       pins broke the global route and are not built.
+     - eco_closure_slack
    * - ER-5
      - Two write outputs miss 52 % by 33.0 ps at SS: their registers stand
        280 to 390 um from the new pins.
      - medium
-     - None beyond the ECO's driver sizing. Fences of the output registers
-       between both pin sets broke the base's global route (HR-1).
-     - eco_revision
+     - The base laid out against the ECO's 52 % on them; they meet in the
+       slack-only sign-off run (+14.0 ps in the ECO's own report).
+     - eco_closure_slack
    * - ER-6
      - Sign-off's reader does not take the router's database (schema 0.139
        against 0.129), so ``[frozen]`` could not start from the base's
@@ -485,3 +491,20 @@ checkout with the ECO in it was not run.
        against the base's synthesis (equiv, 6 items) and against the RTL
        (rtl, 7 items).
      - eco-equiv, eco_revision
+   * - ER-8
+     - A second run of the ECO's repair stage appended its nets to the list
+       of the first, and the route stage then took out other nets' wires,
+       so that a stage run again did not give what a run from the start
+       gives.
+     - medium
+     - Each stage writes its own list, which a run again replaces.
+     - run record of the ECO closure
+   * - ER-9
+     - The repair on the base's global routes took out the input buffers
+       of ``wr_bvalid`` and ``wr_bresp[1]``; sign-off's electrical check
+       failed on them.
+     - medium
+     - The repair after the detailed route puts a buffer behind each input
+       port whose net meets logic. The whole sign-off of the base with it
+       was not run.
+     - run record of the ECO closure

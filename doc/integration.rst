@@ -259,15 +259,15 @@ registers, its logic and its outline, and leaves the partitions as routed:
 their GDS, abstract and timing views are the base's, byte for byte. It adds
 or moves 2.44 % of the top's own instances against a cap of 6 %.
 
-The ECO revision is not signed off. Its sign-off run (configuration
-``mci_top-eco``) fails setup at SS on ``wr_awready`` and ``wr_wready``
-(-162.8 ps at 40 %), on the fill read data inputs at 52 % and on two write
-outputs at 52 % (-33.0 ps), and at TT by 7.2 ps on one ready path; hold
-passes at every corner. The ready inputs reach the write path's load
-enables from the east edge, which takes a register slice on AW and W in the
-RTL. The chip can use the ECO revision's views for floorplanning and early
-timing, but must not tape out with it until a revision that passes is
-delivered.
+The ECO revision is not signed off. On the base with register slices on
+AW and W and laid out against the ECO's budgets, a sign-off run of the
+slack check alone misses setup on ``wr_wready`` by 6.3 ps at SS in
+functional mode (8 endpoints); the fill read data inputs and the write
+outputs meet their 52 %, and hold passes at every corner (run record of the
+ECO closure). The chip can use the ECO revision's views for floorplanning
+and early timing, but must not tape out with it until a revision that
+passes is delivered. The hand-off views in section 10 are those of release
+1.0 (commit 610e46f) until ``make handoff`` is run on the new layouts.
 
 10 Hand-off views
 =================

@@ -925,15 +925,16 @@ broke the base's global route, so it is not built.
 
 The ECO revision is built by scripted stages from the base's routed
 database, with the pin order files of both revisions, and is signed off as
-its own configuration. It keeps the clock network and the partitions and
-adds or moves 2.44 % of the top's own instances. It misses its timing at
-SS: ``wr_awready`` and ``wr_wready`` by 162.8 ps at their 40 %, the fill
-read data by 55.1 ps and two write outputs by 33.0 ps at 52 %. The ready
-inputs reach the write path's load enables from the east edge, and only a
-register slice on the AW and W channels would shorten that. The slice is
-an RTL change and is not built. The fill inputs need the base to be laid
-out against the ECO's budgets on those ports, which is not built either,
-so the base is not yet ready for the ECO.
+its own configuration. It keeps the clock network and the partitions. Two
+changes to the base prepare for it. The AW and W channels end in register
+slices (section 3.6), so that the ready inputs reach only the output
+registers' load enables from the east edge. And the base is synthesized and
+laid out against the ECO's constraints, 52 % on the fill read data inputs
+and the write outputs, while its own sign-off keeps 40 %. On the base so
+built, the ECO adds or moves 0.74 % of the top's own instances, and in a
+sign-off run of the slack check alone it misses only on ``wr_wready``, by
+6.3 ps at SS (run record of the ECO closure); the fill read data and the
+write outputs meet their 52 %. That miss is open.
 
 13 Protocol models
 ==================

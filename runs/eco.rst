@@ -9,6 +9,10 @@ ECO revision of the top and sign-off
 1 Result
 ========
 
+This record is of the ECO revision of release 1.0. The base has since been
+rebuilt with register slices on AW and W and against the ECO's budgets,
+and the ECO on it is in the run record of the ECO closure.
+
 The ECO revision was built by ``make eco-mci_top THREADS=8`` from the
 base's routed top database, in ``build/mci_top_eco``, and signed off by
 ``make signoff-run-mci_top-eco SIGNOFF_ARGS=--record`` (run

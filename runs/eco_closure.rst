@@ -1,0 +1,168 @@
+.. ---------------------------------------------------------------------------
+.. eco_closure.rst  Register slices, the base against the ECO's budgets, ECO
+.. ---------------------------------------------------------------------------
+
+=====================================================
+ECO closure: register slices and the base rebuilt
+=====================================================
+
+1 Result
+========
+
+The ECO revision of release 1.0 missed setup at SS on the ready inputs
+(-162.8 ps), the fill read data inputs (-55.1 ps) and two write outputs
+(-33.0 ps) in sign-off (run record of the ECO revision). The base was
+changed in three ways, and the ECO's stages in four, and both were laid out
+again. In a sign-off run of the slack check alone on the new ECO revision
+(run ``eco_closure_slack``), setup fails only on ``wr_wready``, by 6.3 ps
+at SS in functional mode on 8 of 41,100 endpoints; hold passes with
++4.9 ps, and the fill read data and the write outputs pass. The ECO adds or
+moves 0.74 % of the top's own instances.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 44 items passed, 625 s
+           fail setup/func/SS: -0.006309 ns (at least 0), wr_wready to u_write.w_pixel_q[2][13]$_DFFE_PP_/D; 8 of 41100 endpoints miss, by 0.0171 ns in all
+   figures: period_ns=0.888 setup_slack_ns=-0.006309 hold_slack_ns=0.004903
+
+(The other two failed items were the pending rows of the write outputs and
+of TT, under which nothing fails any more; they are removed.)
+
+The layouts are those of commits 0664a52 (base) and 068d031 (ECO stages),
+built by ``make final-mci_top`` and ``make eco-mci_top`` at 8 threads. The
+whole sign-off run of the ECO revision on them is recorded in section 6. A
+whole sign-off of the new base, and ``make signoff`` from a clean checkout,
+were not run.
+
+2 Changes to the base
+=====================
+
+* **Register slices on AW and W** (RTL, commits 8c2c66c and e13c82a). Each
+  channel ends in its output registers and a skid entry of the same width;
+  the write path hands beats over while the skid entry is empty, which it
+  reads from a register. ``wr_awready`` and ``wr_wready`` reach only the
+  output registers' load enables, the valid flops, the skid entries' valid
+  flops and the stall count. The next value of the output registers is a
+  kept node ahead of the load enable, so that a ready input meets one
+  multiplexer before them; left to synthesis, the choice and the enable
+  became two gates behind the ready's buffer tree (92 ps at SS). Top cells
+  at synthesis: 53,939 (limit 54,000; 52,672 before). All thirteen bench
+  runs pass in Verilator and the simulator, and the four-state run passes.
+* **Layout against the ECO's budgets** (commit a44b386). Synthesis and
+  layout of the base read the ECO's functional SDC, 52 % on the fill read
+  data inputs and the write outputs; the base's sign-off keeps 40 %.
+* **Repair after the detailed route** (commits a44b386 and 0664a52). A
+  hook after the detailed route puts a buffer behind each input port whose
+  net meets logic (the repair on the global routes had taken out those of
+  ``wr_bvalid`` and ``wr_bresp[1]``, which sign-off's electrical check
+  failed on one layout), extracts the layout, repairs hold to 5 ps and
+  routes the changed nets again. On the base below it placed 2 port
+  buffers and 345 hold buffers, and took the worst hold from 5.9 to
+  10.0 ps.
+
+The base of commit 0664a52, in the flow's final report and flat timing:
+
+.. table:: Base top, flow's extraction (ps)
+
+   =====================================  ============  ===========
+   Figure                                 SS            FF
+   =====================================  ============  ===========
+   setup, ECO's SDC (all paths)           +2.99         +171.54
+   hold                                   +25.69        +10.04
+   flat, registers setup / hold           +9.74         +9.31 hold
+   flat, clk_core ports setup / hold      +42.00 /      +214.31 /
+   (base's SDC)                           +28.82        +23.72
+   gcell edges over the reserve           73            n/a
+   =====================================  ============  ===========
+
+A whole sign-off run on the base of commit e13c82a, whose layout differs
+only by the port buffers and the hold repair above, passed 28 checks with
+slack at 42 of 42 items, size (52,596 cells before these changes, limit
+54,000, passed), LVS, routing, IR, RTL and gate simulation, and failed the
+electrical check on the two unbuffered ports. It was stopped during its
+mutant and DRC checks to run the ECO's sign-off.
+
+3 Changes to the ECO's stages
+=============================
+
+In ``flow/mci_top/eco/3_repair.tcl`` and its neighbours (commit 068d031):
+
+* Every buffer that a moved input reaches through buffers alone is removed,
+  not only a single-load chain; a ready input had crossed three base
+  buffers of 78 ps between the spares and its first gate.
+* The fill read data cones are neither repaired nor sized: the base now
+  meets the 52 % there, and the ECO's slew drivers (BUFx2) and hold buffers
+  on the global routes' estimates had cost up to 100 ps.
+* While the cones are repaired, paths between registers are false. The
+  global routes read them far worse than extraction (setup -170 ps against
+  +9.5 ps), a hold buffer put on an output register's data pin cost a
+  ready input 47 ps, and setup repair stopped early on a target that it
+  took for out of reach.
+* Each stage writes its own list of nets for the route stage, so that a
+  stage run again replaces its list. Appended to one file, a second run of
+  the repair stage kept the first run's names, and the route stage then
+  took out other nets' wires as well.
+
+4 Iterations
+============
+
+Each row is a base layout and the ECO on it, in the ECO's own report on
+the flow's extraction at SS (ps). The sign-off figures of the first and
+last rows are given in their notes.
+
+.. table:: Base layouts and the ECO on them
+
+   ===============================  ===========  =========  ========  =========  ================================
+   Base                             Base setup   Write      Ready     Fill read  Note
+                                    (ECO SDC)    outputs    inputs    data
+   ===============================  ===========  =========  ========  =========  ================================
+   release 1.0 (commit 8fd0935)     n/a          -25.7      -149.8    -63.6      sign-off -33.0 / -162.8 / -55.1
+   slices, W loads behind the       -9.67        +11.5      -19.6     -18.9      ECO stages of release 1.0
+   write path's decision
+   W loads on the ready alone       -1.51        +31.2      -23.1     +34.6      fill hold -6.7 at SS, from the
+                                                                                 base; first stage changes
+   W next value kept, route         +17.34       +22.3      -1.4      +31.8      fill sized on the global routes:
+   repair                                                                        hold -9.8 at SS
+   AW next value kept               +3.24        +20.7      -23.2     -7.2
+   same base, repair stage run      +3.24        +35.0      -4.1      -5.3       net list held the earlier
+   again with ports' paths only                                                  run's names (section 3)
+   port buffers (commit 0664a52),   +2.99        +14.0      -12.5     -11.7      sign-off: ready -6.3, others
+   ECO stages of commit 068d031                                                  pass
+   ===============================  ===========  =========  ========  =========  ================================
+
+Sign-off read the ready input 6 ps better, and the fill read data at least
+12 ps better, than the ECO's report on the last row.
+
+5 Attempts that failed
+======================
+
+* Fill read data capture registers moved under their pins after both
+  global placements, 1 um inside the north edge: 4,074 gcell edges over
+  capacity at global route, since their wires to the fill distribution ran
+  east on M2 and M4 alone inside the ECO band. At 30 um inside, below the
+  band: 3,994 edges over, most of them over the write lanes at x = 340 to
+  380 um. Both runs were stopped; the registers stay where placement puts
+  them.
+* BUFx16f in place of the BUFx6f spares on the ready inputs: 72.7 and
+  71.3 ps against 73.2 and 72.4 ps, as the wires set those stages. Not
+  kept.
+* Sizing of the ready and write output drivers on the global routes: every
+  pass read worse (ready -41.0 to -126.4 ps) and was taken back.
+* Setup and hold repair on the routed ECO's extraction, as part of the
+  route stage: setup repair took every step back, hold repair added 11
+  buffers, and the result was within 1 ps of the run without it. Not kept.
+* Base with every port buffer kept from the floorplan and the write output
+  registers' clock bound at 10 ps: registers -9.97 ps at SS in flat timing.
+  Base with the load enables kept as nodes of their own: -33.84 ps and 563
+  edges over capacity; at global route -89.3 ps. Neither kept.
+
+An earlier sign-off run of the slack check alone, on the ECO of the base
+with the AW change, passed with +0.4 ps setup and +2.6 ps hold. Its ECO
+came from a rerun of the repair stage whose net list still held the
+previous run's names (section 3), so it is not a result of the committed
+stages.
+
+6 Sign-off of the ECO revision
+==============================
+
+Not finished when this record was written.
