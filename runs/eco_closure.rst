@@ -148,6 +148,9 @@ Sign-off read the ready input 6 ps better, and the fill read data at least
   kept.
 * Sizing of the ready and write output drivers on the global routes: every
   pass read worse (ready -41.0 to -126.4 ps) and was taken back.
+* The ECO's setup margin on the global routes at 40 ps in place of 20:
+  ready inputs -11.9 ps against -12.5 ps in the ECO's report, 0.75 %
+  added or moved. Not kept.
 * Setup and hold repair on the routed ECO's extraction, as part of the
   route stage: setup repair took every step back, hold repair added 11
   buffers, and the result was within 1 ps of the run without it. Not kept.
