@@ -10,11 +10,15 @@
 # wr_bvalid and wr_bresp[1] on one layout. So each input port whose net
 # meets a cell other than a buffer first gets a buffer of
 # MCI_ROUTE_PORT_BUFFER; then the routed layout is extracted, every corner
-# reads the same SPEF (ASAP7 has one set of extraction rules), and hold is
-# repaired to MCI_ROUTE_HOLD_MARGIN with no setup path taken under zero.
-# Only the new and resized cells are legalized, the nets on their pins lose
-# their wires, and the router routes those again. With neither a port
-# buffer nor a hold miss the layout stays as it is.
+# reads the same SPEF (ASAP7 has one set of extraction rules), and where
+# hold misses MCI_ROUTE_HOLD_MARGIN it is repaired to it, at the ends that
+# miss only, with no setup path taken under zero. Padding the ends that
+# met the margin as well added 345 hold buffers on one layout, two of them
+# on long wires in the pass-through corridor whose slew at SS then broke
+# the 320 ps limit in sign-off. Only the new and resized cells are
+# legalized, the nets on their pins lose their wires, and the router routes
+# those again. With neither a port buffer nor a hold miss the layout stays
+# as it is.
 set block [ord::get_db_block]
 set rpt   $::env(REPORTS_DIR)/5_route_repair.rpt
 set spef  $::env(RESULTS_DIR)/5_2_route_repair.spef
@@ -84,8 +88,10 @@ if {$hold_before >= 0 && ![llength $port_buffers]} {
   utl::info FLW 971 [format "Route repair: worst hold %.2f ps, every input port buffered, nothing to repair" $hold_before]
   return
 }
-repair_timing -hold -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) -setup_margin 0 \
-  -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+if {$hold_before < $::env(MCI_ROUTE_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) -setup_margin 0 \
+    -hold_missed_only -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+}
 
 # New and resized cells are legalized with every other cell locked
 set changed {}
