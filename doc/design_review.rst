@@ -446,8 +446,8 @@ ECO in it was not run.
      - Register slices on AW and W in the base's RTL, with the output
        registers' next value kept ahead of their load enable; in the ECO,
        the buffer trees behind the moved inputs removed whole and only the
-       ports' paths repaired. Still open: ``wr_wready`` misses by 6.3 ps
-       at SS on 8 endpoints in a sign-off run of the slack check alone.
+       ports' paths repaired. Still open: ``wr_wready`` misses by 7.8 ps
+       at SS on 16 endpoints in sign-off's slack check.
      - eco_closure_slack, signoff/pending
    * - ER-4
      - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519

@@ -261,8 +261,8 @@ or moves 2.44 % of the top's own instances against a cap of 6 %.
 
 The ECO revision is not signed off. On the base with register slices on
 AW and W and laid out against the ECO's budgets, a sign-off run of the
-slack check alone misses setup on ``wr_wready`` by 6.3 ps at SS in
-functional mode (8 endpoints); the fill read data inputs and the write
+slack and electrical checks misses setup on ``wr_wready`` by 7.8 ps at SS
+in functional mode (16 endpoints); the fill read data inputs and the write
 outputs meet their 52 %, and hold passes at every corner (run record of the
 ECO closure). The chip can use the ECO revision's views for floorplanning
 and early timing, but must not tape out with it until a revision that

@@ -13,24 +13,25 @@ The ECO revision of release 1.0 missed setup at SS on the ready inputs
 (-162.8 ps), the fill read data inputs (-55.1 ps) and two write outputs
 (-33.0 ps) in sign-off (run record of the ECO revision). The base was
 changed in three ways, and the ECO's stages in four, and both were laid out
-again. In a sign-off run of the slack check alone on the new ECO revision
-(run ``eco_closure_slack``), setup fails only on ``wr_wready``, by 6.3 ps
-at SS in functional mode on 8 of 41,100 endpoints; hold passes with
-+4.9 ps, and the fill read data and the write outputs pass. The ECO adds or
-moves 0.74 % of the top's own instances.
+again. In a sign-off run of the slack and electrical checks on the new ECO
+revision (run ``eco_closure_slack``), setup fails only on ``wr_wready``, by
+7.8 ps at SS in functional mode on 16 of 41,100 endpoints; hold passes with
++5.0 ps, the fill read data and the write outputs pass, and so does the
+electrical check. The ECO adds or moves 0.81 % of the top's own instances.
 
 .. code-block:: text
 
-   FAIL  slack        41 of 44 items passed, 625 s
-           fail setup/func/SS: -0.006309 ns (at least 0), wr_wready to u_write.w_pixel_q[2][13]$_DFFE_PP_/D; 8 of 41100 endpoints miss, by 0.0171 ns in all
-   figures: period_ns=0.888 setup_slack_ns=-0.006309 hold_slack_ns=0.004903
+   PASS  electrical   13 of 13 items passed, 600 s
+   OPEN  slack        41 of 42 items passed, 602 s
+           fail setup/func/SS: -0.007754 ns (at least 0), wr_wready to u_write.w_pixel_q[5][12]$_DFFE_PP_/D; 16 of 41100 endpoints miss, by 0.05897 ns in all [open: ...]
+   figures: period_ns=0.888 setup_slack_ns=-0.007754 hold_slack_ns=0.005014
 
-(The other two failed items were the pending rows of the write outputs and
-of TT, under which nothing fails any more; they are removed.)
-
-The layouts are those of commits 0664a52 (base) and 068d031 (ECO stages),
-built by ``make final-mci_top`` and ``make eco-mci_top`` at 8 threads. The
-whole sign-off run of the ECO revision on them is recorded in section 6. A
+The layouts are those of commits 235a12d (base) and 068d031 (ECO stages),
+built by ``make final-mci_top`` and ``make eco-mci_top`` at 8 threads. On
+the worst path, ``wr_wready`` crosses the two spares in 133 ps and its load
+enable's gates and buffer tree in 214 ps, and the output register takes the
+clock 100 ps before the reference register, derates included. A whole
+sign-off run of the ECO, on the base one commit earlier, is in section 6. A
 whole sign-off of the new base, and ``make signoff`` from a clean checkout,
 were not run.
 
@@ -51,32 +52,33 @@ were not run.
 * **Layout against the ECO's budgets** (commit a44b386). Synthesis and
   layout of the base read the ECO's functional SDC, 52 % on the fill read
   data inputs and the write outputs; the base's sign-off keeps 40 %.
-* **Repair after the detailed route** (commits a44b386 and 0664a52). A
-  hook after the detailed route puts a buffer behind each input port whose
-  net meets logic (the repair on the global routes had taken out those of
-  ``wr_bvalid`` and ``wr_bresp[1]``, which sign-off's electrical check
-  failed on one layout), extracts the layout, repairs hold to 5 ps and
-  routes the changed nets again. On the base below it placed 2 port
-  buffers and 345 hold buffers, and took the worst hold from 5.9 to
-  10.0 ps.
+* **Repair after the detailed route** (commits a44b386, 0664a52 and
+  235a12d). A hook after the detailed route puts a buffer behind each input
+  port whose net meets logic (the repair on the global routes had taken out
+  those of ``wr_bvalid`` and ``wr_bresp[1]``, which sign-off's electrical
+  check failed on one layout), extracts the layout, repairs hold where it
+  misses 5 ps, at the ends that miss, and routes the changed nets again. On
+  the base below it placed the 2 port buffers and no hold buffer (worst
+  hold 5.9 ps). Its first form also padded the ends that met the margin:
+  345 hold buffers, two of which broke the slew limit (section 6).
 
-The base of commit 0664a52, in the flow's final report and flat timing:
+The base of commit 235a12d, in the flow's final report and flat timing:
 
 .. table:: Base top, flow's extraction (ps)
 
    =====================================  ============  ===========
    Figure                                 SS            FF
    =====================================  ============  ===========
-   setup, ECO's SDC (all paths)           +2.99         +171.54
-   hold                                   +25.69        +10.04
-   flat, registers setup / hold           +9.74         +9.31 hold
-   flat, clk_core ports setup / hold      +42.00 /      +214.31 /
-   (base's SDC)                           +28.82        +23.72
+   setup, ECO's SDC (all paths)           +3.24         +171.61
+   hold                                   +20.43        +5.99
+   flat, registers setup / hold           +9.50         +9.31 hold
+   flat, clk_core ports setup / hold      +42.02 /      +213.88 /
+   (base's SDC)                           +21.20        +8.94
    gcell edges over the reserve           73            n/a
    =====================================  ============  ===========
 
 A whole sign-off run on the base of commit e13c82a, whose layout differs
-only by the port buffers and the hold repair above, passed 28 checks with
+only by the port buffers above, passed 28 checks with
 slack at 42 of 42 items, size (52,596 cells before these changes, limit
 54,000, passed), LVS, routing, IR, RTL and gate simulation, and failed the
 electrical check on the two unbuffered ports. It was stopped during its
@@ -126,12 +128,16 @@ last rows are given in their notes.
    AW next value kept               +3.24        +20.7      -23.2     -7.2
    same base, repair stage run      +3.24        +35.0      -4.1      -5.3       net list held the earlier
    again with ports' paths only                                                  run's names (section 3)
-   port buffers (commit 0664a52),   +2.99        +14.0      -12.5     -11.7      sign-off: ready -6.3, others
-   ECO stages of commit 068d031                                                  pass
+   port buffers, hold padding       +2.99        +14.0      -12.5     -11.7      sign-off: ready -6.3, others
+   (commit 0664a52), ECO stages of                                               pass; slew over the limit at two
+   commit 068d031                                                                padding buffers
+   port buffers, no padding         +3.24        +37.8      -12.7     -11.1      sign-off: ready -7.8, others
+   (commit 235a12d), ECO stages of                                               pass
+   commit 068d031
    ===============================  ===========  =========  ========  =========  ================================
 
-Sign-off read the ready input 6 ps better, and the fill read data at least
-12 ps better, than the ECO's report on the last row.
+Sign-off read the ready input 5 to 6 ps better, and the fill read data at
+least 11 ps better, than the ECO's report on the last two rows.
 
 5 Attempts that failed
 ======================
