@@ -508,3 +508,19 @@ ECO in it was not run.
        port whose net meets logic. The whole sign-off of the base with it
        was not run.
      - run record of the ECO closure
+   * - ER-10
+     - The route repair padded every end that met its hold margin (345
+       buffers); two of them broke the 320 ps slew limit at SS in the
+       ECO's sign-off.
+     - medium
+     - Hold is repaired only where it misses the margin, at the ends that
+       miss. The electrical check passes on the ECO of that base.
+     - eco_closure_whole, eco_closure_slack
+   * - ER-11
+     - Sign-off's levels check fails the top while the partition's
+       sign-off report is older than a change to the top's RTL, which the
+       partition's run reads through the shared testbench.
+     - low
+     - None yet: the partition's sign-off runs again in ``make signoff``;
+       it was not run after the change.
+     - eco_closure_whole

@@ -41,5 +41,6 @@ in the last column.
    partition release      GDS           +44.2       0            +9.1      2 edges     0      22,885 die       release_1_0.rst
    top release            GDS           +38.7       0            +1.6      127 edges   0      159,521 die      release_1_0.rst
    top, register slices   GDS           +3.2 ECO    0            +6.0 FF   73 edges    0      159,521 die      eco_closure.rst
+   ECO closure, whole     GDS           -6.3        -17.1        +4.9      n/a         0      159,521 die      eco_closure.rst
    ECO closure, slack     GDS           -7.8        -59.0        +5.0      n/a         n/a    159,521 die      eco_closure.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

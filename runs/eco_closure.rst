@@ -174,4 +174,35 @@ stages.
 6 Sign-off of the ECO revision
 ==============================
 
-Not finished when this record was written.
+``make signoff-run-mci_top-eco SIGNOFF_ARGS=--record`` (run
+``eco_closure_whole``, 4 jobs, 107 minutes) ran on the base of commit
+0664a52 and the ECO stages of commit 068d031, whose ECO differs from that
+of section 1 by the base's padding hold buffers. It renewed the rows of
+``mci_top-eco`` in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 378 s
+   FAIL  electrical   11 of 13 items passed, 817 s
+           fail slew/func/SS: 3 pins over; worst u_pass.west_data[75]$_DFF_P_/D 0.3327 ns (at most 0.32), hold56566/Y 0.3312 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 831 s
+   PASS  mutants      2 of 2 items passed, 4746 s
+   PASS  drc          3 of 3 items passed, 5615 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mci_part: build/signoff/mci_part/report.json says PASS, but changed since: rtl/top/mci_write_path.sv
+   SIGNOFF FAIL mci_top-eco (not signed off): 27 passed; failed: electrical, levels; open: slack; not applicable: antenna, rebuilt, faults, record
+
+* Slack: the miss of section 1's first row, -6.3 ps at SS on
+  ``wr_wready``, under the pending row.
+* Electrical: the slew of two padding hold buffers that the route repair
+  had put on long wires in the pass-through corridor. Commit 235a12d
+  repairs only ends that miss; on its base the electrical check passes
+  (run ``eco_closure_slack``).
+* Levels: the partition's sign-off report is older than the top's RTL
+  change, since the partition's run reads the top's testbench and RTL. The
+  partition's sign-off has to run again; it was not run.
+* Passed, among others: frozen (ports, clock tree, logic, outline), equiv
+  and rtl on the ECO netlist, mutants (survivors 2, 91 and 93, as in the
+  base's earlier runs), coverage, gate simulation, DRC, LVS, routing,
+  IR drop and power (647.7 mW). Sign-off's cell count was 53,927 against
+  the limit of 54,000.

@@ -27,16 +27,16 @@ mci_top,synth_cells,52660
 mci_top,timed_endpoints,101408
 mci_top,wire_length_um,1.28811e+06
 mci_top-eco,bench_partition_pixels_per_cycle,1.516
-mci_top-eco,cell_area_um2,13919.7
+mci_top-eco,cell_area_um2,13934.2
 mci_top-eco,core_area_um2,155915
 mci_top-eco,die_area_um2,159521
-mci_top-eco,excepted_endpoints,4818
+mci_top-eco,excepted_endpoints,4822
 mci_top-eco,exceptions,15
-mci_top-eco,hold_slack_ns,0.001478
+mci_top-eco,hold_slack_ns,0.004903
 mci_top-eco,max_delays_ns,0.888
 mci_top-eco,period_ns,0.888
-mci_top-eco,power_mw,647.114
-mci_top-eco,setup_slack_ns,-0.162805
-mci_top-eco,synth_cells,52660
-mci_top-eco,timed_endpoints,101408
-mci_top-eco,wire_length_um,1.34705e+06
+mci_top-eco,power_mw,647.699
+mci_top-eco,setup_slack_ns,-0.006309
+mci_top-eco,synth_cells,53927
+mci_top-eco,timed_endpoints,102798
+mci_top-eco,wire_length_um,1.42933e+06
