@@ -49,7 +49,9 @@ ECO added or moved 2.44 % of the top's own instances.
 
 The ECO revision drawn by ``make picture-eco-mci_top``: the write channel's
 pins (red) stand on the east edge beside the strip, over the freed M6 band,
-and the rest of the layout is the base's.
+and the rest of the layout is the base's. The file now shows the ECO on
+the rebuilt base of the run record of the ECO closure, with the same pins
+and band.
 
 2 Stages
 ========

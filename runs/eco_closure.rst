@@ -35,6 +35,13 @@ sign-off run of the ECO, on the base one commit earlier, is in section 6. A
 whole sign-off of the new base, and ``make signoff`` from a clean checkout,
 were not run.
 
+.. image:: mci_top_eco_layout.png
+   :width: 640
+   :alt: ECO revision on the rebuilt base: write channel pins on the east edge over the freed band
+
+The ECO revision on the base of commit 235a12d, drawn by
+``make picture-eco-mci_top``.
+
 2 Changes to the base
 =====================
 
