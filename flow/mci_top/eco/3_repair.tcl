@@ -164,6 +164,7 @@ global_route -start_incremental
 # single-load chain behind the pin removed, a ready input still crossed
 # three base buffers of 78 ps at SS between the spares and its first gate.
 set index 0
+set input_spares {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match wr_* $name] || [$bterm getIoType] ne "INPUT"} {
@@ -213,7 +214,28 @@ foreach bterm [$block getBTerms] {
   take_spare $block $first $net $near
   take_spare $block $second $near $far
   lappend changed [$net getName] [$near getName] [$far getName]
+  lappend input_spares $first $second
   incr index
+}
+
+# The spares on the inputs take the super-low threshold flavour of their
+# size, which has the same footprint: the base places them in the regular
+# flavour, and on wr_wready the two took 133 ps at SS over their 370 um of
+# wire, the path's last 8 ps short. In the flavour of the logic they
+# drive, the pair read 46 ps faster on the ECO's extraction.
+foreach name $input_spares {
+  set spare  [$block findInst $name]
+  set master [[$spare getMaster] getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+    continue
+  }
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    error "eco: no master $faster for spare $name"
+  }
+  $spare setDoNotTouch 0
+  replace_cell $spare $faster
+  $spare setDoNotTouch 1
+  lappend changed [[[$spare findITerm A] getNet] getName] [[[$spare findITerm Y] getNet] getName]
 }
 
 # Each output loses the buffers that took it to the old pin, so that its
