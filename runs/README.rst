@@ -43,4 +43,5 @@ in the last column.
    top, register slices   GDS           +3.2 ECO    0            +6.0 FF   73 edges    0      159,521 die      eco_closure.rst
    ECO closure, whole     GDS           -6.3        -17.1        +4.9      n/a         0      159,521 die      eco_closure.rst
    ECO closure, slack     GDS           -7.8        -59.0        +5.0      n/a         n/a    159,521 die      eco_closure.rst
+   ECO spares in SL       GDS           +2.6        0            +5.6      21 edges    n/a    159,521 die      eco_closure.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

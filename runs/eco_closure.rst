@@ -12,35 +12,40 @@ ECO closure: register slices and the base rebuilt
 The ECO revision of release 1.0 missed setup at SS on the ready inputs
 (-162.8 ps), the fill read data inputs (-55.1 ps) and two write outputs
 (-33.0 ps) in sign-off (run record of the ECO revision). The base was
-changed in three ways, and the ECO's stages in four, and both were laid out
+changed in three ways, and the ECO's stages in five, and both were laid out
 again. In a sign-off run of the slack and electrical checks on the new ECO
-revision (run ``eco_closure_slack``), setup fails only on ``wr_wready``, by
-7.8 ps at SS in functional mode on 16 of 41,100 endpoints; hold passes with
-+5.0 ps, the fill read data and the write outputs pass, and so does the
-electrical check. The ECO adds or moves 0.81 % of the top's own instances.
+revision (run ``eco_sl_slack``), both pass: setup +2.6 ps at SS on a fill
+read data input, hold +5.6 ps at FF. The ECO adds or moves 0.84 % of the
+top's own instances.
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 600 s
-   OPEN  slack        41 of 42 items passed, 602 s
-           fail setup/func/SS: -0.007754 ns (at least 0), wr_wready to u_write.w_pixel_q[5][12]$_DFFE_PP_/D; 16 of 41100 endpoints miss, by 0.05897 ns in all [open: ...]
-   figures: period_ns=0.888 setup_slack_ns=-0.007754 hold_slack_ns=0.005014
+   PASS  electrical   13 of 13 items passed, 579 s
+   FAIL  slack        42 of 43 items passed, 580 s
+           fail pending/setup/func/SS: nothing fails under the pending row mci_top-eco:slack:setup/func/SS: remove the row
+   figures: period_ns=0.888 setup_slack_ns=0.002628 hold_slack_ns=0.005567
 
-The layouts are those of commits 235a12d (base) and 068d031 (ECO stages),
-built by ``make final-mci_top`` and ``make eco-mci_top`` at 8 threads. On
-the worst path, ``wr_wready`` crosses the two spares in 133 ps and its load
-enable's gates and buffer tree in 214 ps, and the output register takes the
-clock 100 ps before the reference register, derates included. A whole
-sign-off run of the ECO, on the base one commit earlier, is in section 6. A
-whole sign-off of the new base, and ``make signoff`` from a clean checkout,
-were not run.
+The one failing item was the pending row of the earlier miss, which was
+then removed. The run before the last stage change (run
+``eco_closure_slack``) failed setup only on ``wr_wready``, by 7.8 ps on 16
+of 41,100 endpoints. On that path ``wr_wready`` crossed the two spares in
+133 ps and its load enable's gates and buffer tree in 214 ps, and the
+output register takes the clock 100 ps before the reference register,
+derates included. The spares were regular-threshold cells, and in the
+super-low-threshold flavour of the same size the pair reads 46 ps faster
+(section 3).
+
+The layouts are those of commits 235a12d (base) and f424df6 (ECO stages),
+built by ``make final-mci_top`` and ``make eco-mci_top`` at 8 threads. A
+whole sign-off run of the ECO, on the base one commit earlier and the ECO
+stages before the last change, is in section 6.
 
 .. image:: mci_top_eco_layout.png
    :width: 640
    :alt: ECO revision on the rebuilt base: write channel pins on the east edge over the freed band
 
-The ECO revision on the base of commit 235a12d, drawn by
-``make picture-eco-mci_top``.
+The ECO revision (stages of commit f424df6) on the base of commit 235a12d,
+drawn by ``make picture-eco-mci_top``.
 
 2 Changes to the base
 =====================
@@ -111,6 +116,10 @@ In ``flow/mci_top/eco/3_repair.tcl`` and its neighbours (commit 068d031):
   stage run again replaces its list. Appended to one file, a second run of
   the repair stage kept the first run's names, and the route stage then
   took out other nets' wires as well.
+* The spares on the write inputs take the super-low-threshold flavour of
+  their size (commit f424df6), which has the same footprint, so nothing is
+  placed again. On the ECO's extraction the two spares of ``wr_wready``
+  went from 79.0 and 69.5 ps to 54.3 and 48.4 ps at SS.
 
 4 Iterations
 ============
@@ -141,10 +150,12 @@ last rows are given in their notes.
    port buffers, no padding         +3.24        +37.8      -12.7     -11.1      sign-off: ready -7.8, others
    (commit 235a12d), ECO stages of                                               pass
    commit 068d031
+   same base, ECO stages of commit  +3.24        +36.1      +47.3     -7.4       sign-off: setup +2.6 (fill read
+   f424df6 (spares in SL)                                                        data), hold +5.6
    ===============================  ===========  =========  ========  =========  ================================
 
 Sign-off read the ready input 5 to 6 ps better, and the fill read data at
-least 11 ps better, than the ECO's report on the last two rows.
+least 10 ps better, than the ECO's report on the last three rows.
 
 5 Attempts that failed
 ======================
@@ -172,6 +183,12 @@ least 11 ps better, than the ECO's report on the last two rows.
   Base with the load enables kept as nodes of their own: -33.84 ps and 563
   edges over capacity; at global route -89.3 ps. Neither kept.
 
+* Cells on the ready paths moved to the median of their nets' other pins,
+  over three sweeps: the base had placed the first gates of ``wr_wready``
+  beside its old north pins, 40 um west of the registers. On the global
+  routes the ready inputs read 2.3 ps worse (72 of 317 cells moved), and
+  the pass was taken back, so it was not kept.
+
 An earlier sign-off run of the slack check alone, on the ECO of the base
 with the AW change, passed with +0.4 ps setup and +2.6 ps hold. Its ECO
 came from a rerun of the repair stage whose net list still held the
@@ -184,7 +201,7 @@ stages.
 ``make signoff-run-mci_top-eco SIGNOFF_ARGS=--record`` (run
 ``eco_closure_whole``, 4 jobs, 107 minutes) ran on the base of commit
 0664a52 and the ECO stages of commit 068d031, whose ECO differs from that
-of section 1 by the base's padding hold buffers. It renewed the rows of
+of section 1 by the base's padding hold buffers and the spares' flavour. It renewed the rows of
 ``mci_top-eco`` in ``runs/signoff.csv``.
 
 .. code-block:: text
@@ -199,8 +216,8 @@ of section 1 by the base's padding hold buffers. It renewed the rows of
            fail mci_part: build/signoff/mci_part/report.json says PASS, but changed since: rtl/top/mci_write_path.sv
    SIGNOFF FAIL mci_top-eco (not signed off): 27 passed; failed: electrical, levels; open: slack; not applicable: antenna, rebuilt, faults, record
 
-* Slack: the miss of section 1's first row, -6.3 ps at SS on
-  ``wr_wready``, under the pending row.
+* Slack: -6.3 ps at SS on ``wr_wready``, under the pending row of the
+  time.
 * Electrical: the slew of two padding hold buffers that the route repair
   had put on long wires in the pass-through corridor. Commit 235a12d
   repairs only ends that miss; on its base the electrical check passes
