@@ -446,9 +446,10 @@ ECO in it was not run.
      - Register slices on AW and W in the base's RTL, with the output
        registers' next value kept ahead of their load enable; in the ECO,
        the buffer trees behind the moved inputs removed whole and only the
-       ports' paths repaired. Still open: ``wr_wready`` misses by 7.8 ps
-       at SS on 16 endpoints in sign-off's slack check.
-     - eco_closure_slack, signoff/pending
+       ports' paths repaired, and the spares on the write inputs in the
+       super-low-threshold flavour. Sign-off's slack check then passes
+       (+2.6 ps setup at SS); a whole run is still to be made.
+     - eco_closure_slack, eco_sl_slack
    * - ER-4
      - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519
        ends. The base itself reads -55.8 ps under the ECO's SDC on its own

@@ -254,17 +254,18 @@ and everything else stays as in the base.
 
 The ECO revision is made from the base's routed database by the scripted
 stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
-clock network cell for cell (1,976 cells, 18,632 sinks, no difference), its
-registers, its logic and its outline, and leaves the partitions as routed:
-their GDS, abstract and timing views are the base's, byte for byte. It adds
-or moves 2.44 % of the top's own instances against a cap of 6 %.
+clock network cell for cell (1,971 cells, 18,901 sinks, no difference, on
+the layouts of commits 235a12d and f424df6), its registers, its logic and
+its outline, and leaves the partitions as routed: their GDS, abstract and
+timing views are the base's, byte for byte. It adds or moves 0.84 % of the
+top's own instances against a cap of 6 %.
 
 The ECO revision is not signed off. On the base with register slices on
 AW and W and laid out against the ECO's budgets, a sign-off run of the
-slack and electrical checks misses setup on ``wr_wready`` by 7.8 ps at SS
-in functional mode (16 endpoints); the fill read data inputs and the write
-outputs meet their 52 %, and hold passes at every corner (run record of the
-ECO closure). The chip can use the ECO revision's views for floorplanning
+slack and electrical checks passes both, with 2.6 ps of setup at SS and
+5.6 ps of hold, and the fill read data inputs and the write outputs meet
+their 52 % (run record of the ECO closure). Its whole sign-off run has not
+been made. The chip can use the ECO revision's views for floorplanning
 and early timing, but must not tape out with it until a revision that
 passes is delivered. The hand-off views in section 10 are those of release
 1.0 (commit 610e46f) until ``make handoff`` is run on the new layouts.

@@ -102,6 +102,6 @@ The work after release 1.0 is not released. It changes the base's RTL
 (register slices on AW and W, for the ECO review's ER-3), builds the base
 against the ECO's budgets, adds a repair stage after the detailed route and
 reworks the ECO's stages (run record of the ECO closure). On those
-layouts the ECO misses setup only on ``wr_wready``, by 7.8 ps at SS, in
-sign-off's slack check. The new base has had no whole
-sign-off run and no release bars, so release 1.0 stays the last release.
+layouts the ECO passes sign-off's slack and electrical checks, with 2.6 ps
+of setup at SS. Neither the new base nor the new ECO has had a whole
+sign-off run or the release bars, so release 1.0 stays the last release.

@@ -931,10 +931,11 @@ slices (section 3.6), so that the ready inputs reach only the output
 registers' load enables from the east edge. And the base is synthesized and
 laid out against the ECO's constraints, 52 % on the fill read data inputs
 and the write outputs, while its own sign-off keeps 40 %. On the base so
-built, the ECO adds or moves 0.81 % of the top's own instances, and in
-sign-off's slack check it misses only on ``wr_wready``, by 7.8 ps at SS
-(run record of the ECO closure); the fill read data and the
-write outputs meet their 52 %. That miss is open.
+built, the ECO adds or moves 0.84 % of the top's own instances. The
+spares that carry the moved inputs are super-low-threshold cells. Sign-off's
+slack and electrical checks pass on it, with 2.6 ps of setup at SS and
+5.6 ps of hold (run record of the ECO closure), and the fill read data and
+the write outputs meet their 52 %.
 
 13 Protocol models
 ==================
