@@ -140,8 +140,17 @@ export-%: FORCE
 # - control_rule: off (LEVEL_EQ_CONTROL_RULE), since with several clocks the
 #   rule keeps the synthesis ladder from use; pulses on clocks and resets and
 #   the clock crossings are then not checked here, but by timing and signoff.
+# - golden_x: dont_care (LEVEL_EQ_GOLDEN_X), where the RTL leaves a value
+#   open (x) that the netlist may fill as it likes, since under free the
+#   netlist has to agree with every value of that x. The x lines of the
+#   reference's findings (findings.txt) are printed with each run.
 # A level that sets none of these proves what the partition does.
 eq_dir = $(realpath $(BUILD))/$(1)/eqcheck$(EQ_SUFFIX)
+
+# Each write lane of the top reads beat_data past the end of pair_q for
+# beat_index 6 and 7 (SV-276), which the counter never reaches after reset.
+# Under golden_x: free no relation between the registers was found.
+mci_top_EQ_GOLDEN_X = dont_care
 
 # {a: 0, b: 0} from "a:0 b:0"
 eq_map = {$(subst :,: ,$(call commas,$(1)))}
@@ -156,8 +165,10 @@ equiv-%: FORCE
 	  $(foreach lib,$(slow_libs) $(call macro_libs,$*),--lib $(lib)) \
 	  $(foreach box,$($*_BLACKBOXES),--blackbox $(box)) \
 	  --remove-port scan_out \
+	  --findings $(call eq_dir,$*)/findings.txt \
 	  -o $(call eq_dir,$*)/in/ref.v $(call design_field,$*,files) \
 	  > $(call eq_dir,$*)/ref.log 2>&1 || (tail -20 $(call eq_dir,$*)/ref.log; exit 1)
+	$(if $($*_EQ_GOLDEN_X),@grep '^x ' $(call eq_dir,$*)/findings.txt || true)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -165,7 +176,7 @@ equiv-%: FORCE
 	  echo "verilog_design2_top: '$(call design_field,$*,top)'"; \
 	  echo "liberty_files: [$(call commas,$(abspath $(slow_libs) $(call macro_libs,$*)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(or $($*_EQ_GOLDEN_X),free)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call commas,$(call design_field,$*,clocks all port))]"; \
 	  echo "constants: {scan_en: 0}"; \
