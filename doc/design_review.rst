@@ -486,12 +486,12 @@ ECO in it was not run.
      - medium
      - Both resets named for 8 ticks, clock gates read as enables and the
        control rule off for the three clocks, each with its reason. Three
-       runs ended undecided (813, 2,389 and 2,405 s, the last with
-       registers that no reset sets chosen after it), so the proof stays
-       open. Sign-off's own equivalence checks pass: the ECO netlist
-       against the base's synthesis (equiv, 6 items) and against the RTL
-       (rtl, 7 items).
-     - eco-equiv, eco_revision
+       runs ended undecided (813, 2,389 and 2,405 s). The cause was the x
+       of ER-12 in the reference: with x read as don't-care at the top,
+       the routed ECO netlist and the placed base netlist are proved
+       equal in about 25 s each. Sign-off's own equivalence checks pass
+       as well (equiv, 6 items; rtl, 7 items).
+     - eco-equiv, equiv-mci_top, eco_revision
    * - ER-8
      - A second run of the ECO's repair stage appended its nets to the list
        of the first, and the route stage then took out other nets' wires,
@@ -525,3 +525,13 @@ ECO in it was not run.
      - None yet: the partition's sign-off runs again in ``make signoff``;
        it was not run after the change.
      - eco_closure_whole
+   * - ER-12
+     - Each write lane selects ``beat_data`` from ``pair_q`` by
+       ``beat_index``, whose range reaches 6 and 7 past the six entries.
+       The counter wraps at 5 from reset, so the read is never taken, but
+       simulation gives x there before reset and synthesis any value.
+     - low
+     - No RTL change. The equivalence proof at the top reads that x as
+       don't-care, with the reason in the tool notes. No assertion on the
+       counter's range was added to the testbench.
+     - equiv-mci_top, eco-equiv

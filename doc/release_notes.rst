@@ -103,5 +103,6 @@ The work after release 1.0 is not released. It changes the base's RTL
 against the ECO's budgets, adds a repair stage after the detailed route and
 reworks the ECO's stages (run record of the ECO closure). On those
 layouts the ECO passes sign-off's slack and electrical checks, with 2.6 ps
-of setup at SS. Neither the new base nor the new ECO has had a whole
+of setup at SS, and the team's equivalence tool proves the routed ECO
+netlist equal to the RTL. Neither the new base nor the new ECO has had a whole
 sign-off run or the release bars, so release 1.0 stays the last release.

@@ -215,7 +215,10 @@ routed ECO netlist and runs the top's proof, which ended INCONCLUSIVE three
 times (813 s with the partition's settings; 2,389 s with both resets named,
 clock gates read as enables and the control rule off; 2,405 s with
 registers that no reset sets chosen after it), with 528 registers and the
-inferred clock gates unpaired. It stays open in ``signoff/pending``.
+inferred clock gates unpaired. The cause, found later, was an x in the
+reference (review row ER-12); with x read as don't-care, ``make
+eco-equiv`` proves the routed ECO netlist of the ECO closure's layouts
+equal to the RTL in 25 s (tool notes).
 
 8 Not run
 =========
