@@ -13,30 +13,30 @@ mci_part,synth_cells,32246
 mci_part,timed_endpoints,39020
 mci_part,wire_length_um,364044
 mci_top,bench_partition_pixels_per_cycle,1.516
-mci_top,cell_area_um2,13778.4
+mci_top,cell_area_um2,13930.5
 mci_top,core_area_um2,155915
 mci_top,die_area_um2,159521
-mci_top,excepted_endpoints,4818
+mci_top,excepted_endpoints,4822
 mci_top,exceptions,15
-mci_top,hold_slack_ns,0.001642
+mci_top,hold_slack_ns,0.007651
 mci_top,max_delays_ns,0.888
 mci_top,period_ns,0.888
-mci_top,power_mw,645.281
-mci_top,setup_slack_ns,0.038706
-mci_top,synth_cells,52660
-mci_top,timed_endpoints,101408
-mci_top,wire_length_um,1.28811e+06
+mci_top,power_mw,646.511
+mci_top,setup_slack_ns,0.03028
+mci_top,synth_cells,53927
+mci_top,timed_endpoints,102798
+mci_top,wire_length_um,1.36848e+06
 mci_top-eco,bench_partition_pixels_per_cycle,1.516
-mci_top-eco,cell_area_um2,13934.2
+mci_top-eco,cell_area_um2,13954
 mci_top-eco,core_area_um2,155915
 mci_top-eco,die_area_um2,159521
 mci_top-eco,excepted_endpoints,4822
 mci_top-eco,exceptions,15
-mci_top-eco,hold_slack_ns,0.004903
+mci_top-eco,hold_slack_ns,0.005567
 mci_top-eco,max_delays_ns,0.888
 mci_top-eco,period_ns,0.888
-mci_top-eco,power_mw,647.699
-mci_top-eco,setup_slack_ns,-0.006309
+mci_top-eco,power_mw,647.975
+mci_top-eco,setup_slack_ns,0.002628
 mci_top-eco,synth_cells,53927
 mci_top-eco,timed_endpoints,102798
-mci_top-eco,wire_length_um,1.42933e+06
+mci_top-eco,wire_length_um,1.4288e+06
