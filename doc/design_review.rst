@@ -447,9 +447,9 @@ ECO in it was not run.
        registers' next value kept ahead of their load enable; in the ECO,
        the buffer trees behind the moved inputs removed whole and only the
        ports' paths repaired, and the spares on the write inputs in the
-       super-low-threshold flavour. Sign-off's slack check then passes
-       (+2.6 ps setup at SS); a whole run is still to be made.
-     - eco_closure_slack, eco_sl_slack
+       super-low-threshold flavour. Sign-off's whole run then passes
+       (+2.6 ps setup at SS).
+     - eco_closure_slack, eco_sl_slack, signoff_clean_eco
    * - ER-4
      - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519
        ends. The base itself reads -55.8 ps under the ECO's SDC on its own
@@ -506,9 +506,9 @@ ECO in it was not run.
        failed on them.
      - medium
      - The repair after the detailed route puts a buffer behind each input
-       port whose net meets logic. The whole sign-off of the base with it
-       was not run.
-     - run record of the ECO closure
+       port whose net meets logic. The base's electrical check then passed
+       in its whole sign-off.
+     - run record of the ECO closure, signoff_clean_eco
    * - ER-10
      - The route repair padded every end that met its hold margin (345
        buffers); two of them broke the 320 ps slew limit at SS in the
@@ -522,9 +522,9 @@ ECO in it was not run.
        sign-off report is older than a change to the top's RTL, which the
        partition's run reads through the shared testbench.
      - low
-     - None yet: the partition's sign-off runs again in ``make signoff``;
-       it was not run after the change.
-     - eco_closure_whole
+     - The partition's sign-off runs again in ``make signoff``. From a
+       clean checkout, the top's levels check then passed.
+     - eco_closure_whole, signoff_clean_eco
    * - ER-12
      - Each write lane selects ``beat_data`` from ``pair_q`` by
        ``beat_index``, whose range reaches 6 and 7 past the six entries.
@@ -535,3 +535,20 @@ ECO in it was not run.
        don't-care, with the reason in the tool notes. No assertion on the
        counter's range was added to the testbench.
      - equiv-mci_top, eco-equiv
+   * - ER-13
+     - The ECO's flat timing on sign-off's parasitics misses setup at SS by
+       0.41 ps on ``fill_rdata``, where sign-off's slack check reads
+       +2.6 ps against a reference register at the same clock arrival.
+     - medium
+     - None yet. The cause of the 3 ps between the two readings has not
+       been traced, and the item stays in ``signoff/pending``.
+     - signoff_clean_eco
+   * - ER-14
+     - The ECO's legalization moved 27 cells by up to 17 um, four
+       ``fill_rdata`` input buffers among them, whose nets are on neither
+       list of nets that the route stage takes out and routes again.
+     - low
+     - None yet. Sign-off's routing and LVS checks passed on the layout,
+       so the router's incremental session left them connected, but the
+       ECO's stages do not list those nets.
+     - signoff_clean_eco

@@ -260,15 +260,17 @@ its outline, and leaves the partitions as routed: their GDS, abstract and
 timing views are the base's, byte for byte. It adds or moves 0.84 % of the
 top's own instances against a cap of 6 %.
 
-The ECO revision is not signed off. On the base with register slices on
-AW and W and laid out against the ECO's budgets, a sign-off run of the
-slack and electrical checks passes both, with 2.6 ps of setup at SS and
-5.6 ps of hold, and the fill read data inputs and the write outputs meet
-their 52 % (run record of the ECO closure). Its whole sign-off run has not
-been made. The chip can use the ECO revision's views for floorplanning
-and early timing, but must not tape out with it until a revision that
-passes is delivered. The hand-off views in section 10 are those of release
-1.0 (commit 610e46f) until ``make handoff`` is run on the new layouts.
+Both revisions are signed off from a clean checkout of commit f424df6
+(run record of the clean-checkout sign-off). In the ECO revision the fill
+read data inputs and the write outputs meet their 52 %, with 2.6 ps of
+setup to spare at SS and 5.6 ps of hold at FF. Its flat timing, with the
+partitions as netlists, reads the fill read data inputs 0.41 ps short at
+SS. Both count the input delay from a reference register at the same
+clock arrival (594.8 ps at SS), and the cause of the 3 ps between the two
+readings has not been traced. The chip team should allow for that when it
+budgets ``fill_rdata``. The hand-off views in section 10 were made from that run,
+at commit 253b5b2, and the release bars of the two tops have not been run
+on them.
 
 10 Hand-off views
 =================

@@ -101,8 +101,10 @@ README.
 The work after release 1.0 is not released. It changes the base's RTL
 (register slices on AW and W, for the ECO review's ER-3), builds the base
 against the ECO's budgets, adds a repair stage after the detailed route and
-reworks the ECO's stages (run record of the ECO closure). On those
-layouts the ECO passes sign-off's slack and electrical checks, with 2.6 ps
-of setup at SS, and the team's equivalence tool proves the routed ECO
-netlist equal to the RTL. Neither the new base nor the new ECO has had a whole
-sign-off run or the release bars, so release 1.0 stays the last release.
+reworks the ECO's stages (run record of the ECO closure). From a clean
+checkout of commit f424df6, ``make signoff`` brought the partition, the
+base top and the ECO top to SIGNOFF PASS, and the team's equivalence tool
+proves the routed ECO netlist equal to the RTL (run record of the
+clean-checkout sign-off). The ECO's flat timing misses setup at SS by
+0.41 ps on the fill read data inputs, and the release bars of both tops
+have not been run on these layouts, so release 1.0 stays the last release.

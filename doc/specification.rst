@@ -933,9 +933,9 @@ laid out against the ECO's constraints, 52 % on the fill read data inputs
 and the write outputs, while its own sign-off keeps 40 %. On the base so
 built, the ECO adds or moves 0.84 % of the top's own instances. The
 spares that carry the moved inputs are super-low-threshold cells. Sign-off's
-slack and electrical checks pass on it, with 2.6 ps of setup at SS and
-5.6 ps of hold (run record of the ECO closure), and the fill read data and
-the write outputs meet their 52 %.
+whole run passes on it, with 2.6 ps of setup at SS and 5.6 ps of hold
+(run record of the clean-checkout sign-off), and the fill read data and the
+write outputs meet their 52 %.
 
 13 Protocol models
 ==================

@@ -44,4 +44,7 @@ in the last column.
    ECO closure, whole     GDS           -6.3        -17.1        +4.9      n/a         0      159,521 die      eco_closure.rst
    ECO closure, slack     GDS           -7.8        -59.0        +5.0      n/a         n/a    159,521 die      eco_closure.rst
    ECO spares in SL       GDS           +2.6        0            +5.6      21 edges    n/a    159,521 die      eco_closure.rst
+   partition, clean ECO   GDS           +44.2       0            +9.1      2 edges     0      22,885 die       signoff_clean_eco.rst
+   base top, clean ECO    GDS           +30.3       0            +7.7      73 edges    0      159,521 die      signoff_clean_eco.rst
+   ECO top, clean ECO     GDS           +2.6        0            +5.6      21 edges    0      159,521 die      signoff_clean_eco.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

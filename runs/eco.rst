@@ -9,125 +9,264 @@ ECO revision of the top and sign-off
 1 Result
 ========
 
-This record is of the ECO revision of release 1.0. The base has since been
-rebuilt with register slices on AW and W and against the ECO's budgets,
-and the ECO on it is in the run record of the ECO closure.
+The ECO revision ``mci_top-eco`` moves the 305 write channel pins ``wr_*``
+from the north edge of the top to the upper half of its east edge, over
+the freed M6 band, and raises the fill read data input delay and the write
+output delay from 40 % to 52 % of the ``clk_core`` period (461.76 ps of
+888 ps). The partitions, the clock network and the logic function are the
+base's.
 
-The ECO revision was built by ``make eco-mci_top THREADS=8`` from the
-base's routed top database, in ``build/mci_top_eco``, and signed off by
-``make signoff-run-mci_top-eco SIGNOFF_ARGS=--record`` (run
-``eco_revision``). The base is the layout of the clean-checkout sign-off of
-commit 8fd0935 (run ``signoff_handoff``), which the current flow scripts
-rebuild unchanged. The ECO stages are those of commit ed5020d.
+The revision was built by ``make eco-mci_top THREADS=8`` in
+``build/mci_top_eco`` from the routed top of commit 235a12d, with the ECO
+stages of commit f424df6 (``flow/mci_top/eco`` and ``tools/eco.mk``), and
+reported by ``make eco-report-5_finish``. A rebuild from a clean checkout
+gave identical layouts. The reasons why the base and the stages changed
+after release 1.0 are given in the run record of the ECO closure.
 
-The revision is not signed off: sign-off's slack check fails at SS on the
-ready inputs, the fill read data inputs and two write outputs, and at TT on
-one ready path. The other 29 checks passed, DRC and LVS among them, and the
-run took 112 minutes with 4 jobs. Its pending rows were written after the
-run had started, so it ended in SIGNOFF FAIL rather than SIGNOFF OPEN. The clock network
-equals the base's cell for cell, the partitions are the base's, and the
-ECO added or moved 2.44 % of the top's own instances.
+Sign-off's slack and electrical checks pass on this layout (run
+``eco_sl_slack``, which ran these two checks only). Setup is +2.6 ps at
+SS, from ``fill_rdata[106]`` to ``u_front.u_fill_dist.capture_data[106]``,
+hold is +5.6 ps at FF, and no pin is over the slew or capacitance limit.
+The one failing item was the pending row of the earlier ``wr_wready``
+miss, under which nothing failed any more, and the row was then removed.
 
 .. code-block:: text
 
-   PASS  frozen       4 of 4 items passed, 349 s
-   PASS  equiv        6 of 6 items passed, 440 s
-   FAIL  slack        39 of 42 items passed, 917 s
-           fail setup/func/SS: -0.16281 ns (at least 0), wr_wready to u_write.w_pixel_q[5][17]$_DFFE_PP_/D; 809 of 40547 endpoints miss, by 71.15 ns in all
-           fail output_setup/func/SS: -0.033021 ns (at least 0), u_write.w_pixel_q[5][29]$_DFFE_PP_/QN to wr_wdata[189]; 2 of 652 endpoints miss, by 0.05513 ns in all
-           fail setup/func/TT: -0.007211 ns (at least 0), wr_wready to u_write.w_pixel_q[5][17]$_DFFE_PP_/D; 1 of 40547 endpoints miss, by 0.007211 ns in all
-   PASS  rtl          7 of 7 items passed, 1825 s
-   PASS  routing      6 of 6 items passed, 2078 s
-   PASS  ir           2 of 2 items passed, 2564 s
-   PASS  mutants      2 of 2 items passed, 5539 s
-   PASS  drc          3 of 3 items passed, 6696 s
-   SIGNOFF FAIL mci_top-eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+   PASS  electrical   13 of 13 items passed, 579 s
+   FAIL  slack        42 of 43 items passed, 580 s
+           fail pending/setup/func/SS: nothing fails under the pending row mci_top-eco:slack:setup/func/SS: remove the row
+   figures: period_ns=0.888 setup_slack_ns=0.002628 hold_slack_ns=0.005567
+
+``make eco-clock-compare`` found no difference between the clock networks
+of the base and the ECO in 1,971 cells and 18,901 sinks. The ECO added or
+moved 734 of the base's 86,900 own instances (0.84 %).
+
+The whole sign-off of this layout, from a clean checkout of commit
+f424df6 (run ``signoff_clean_eco``), ended in SIGNOFF PASS with 29 checks
+passed, frozen, equiv, rtl, DRC, LVS, routing and IR drop among them, at
+the slack given above. Its flat timing misses setup at SS by 0.41 ps on the
+fill read data inputs (run record of the clean-checkout sign-off).
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 365 s
+   PASS  slack        42 of 42 items passed, 878 s
+   PASS  mutants      2 of 2 items passed, 5203 s
+   SIGNOFF PASS mci_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 .. image:: mci_top_eco_layout.png
    :width: 640
    :alt: ECO revision of the top: write channel pins on the east edge over the freed band
 
-The ECO revision drawn by ``make picture-eco-mci_top``: the write channel's
-pins (red) stand on the east edge beside the strip, over the freed M6 band,
-and the rest of the layout is the base's. The file now shows the ECO on
-the rebuilt base of the run record of the ECO closure, with the same pins
-and band.
+The ECO revision drawn by ``make picture-eco-mci_top``. The write channel's
+pins (red) stand on the upper east edge beside the freed M6 band, and the
+rest of the layout is the base's.
 
 2 Stages
 ========
 
 The stages run in ``build/mci_top_eco``, each in a router session of its
-own, and save a database each. The whole run took under four minutes on 8
-threads.
+own, and each saves a database.
 
 .. table:: ECO stages
 
    =========  ================  ===================================================
    Stage      Output            Work
    =========  ================  ===================================================
-   1_open     1_open.odb        base copied and read, base clock network and cell
-                                list written, fillers removed, M6 band obstruction
-                                removed
-   2_pins     2_pins.odb        305 ``wr_*`` pins placed on the east edge from the
-                                ECO's pin order file, in an incremental global
-                                route session
-   3_repair   3_repair.odb      925 buffers of the old pin route and 6 hold
-                                buffers behind the moved inputs removed, 550
-                                spares connected, 30 tie cells moved to their
-                                pins, setup repair on the ports' cones, hold
-                                repair behind the moved pins, driver sizing on
-                                the 52 % paths, legalization of new and resized
-                                cells only
-   4_route    4_route.odb       wires of changed nets removed, detailed route
-                                (0 violations)
-   5_finish   5_final.odb       fillers back, clock network and change count,
-                                DEF, Verilog netlist and SPEF
-   6_gds      mci_top_eco.gds   DEF streamed by the flow's merge step with the
-                                partition's GDS, as the flow variant ``eco``
+   1_open     1_open.odb        base copied and read, clock network and cell list
+                                written, fillers and the M6 band obstruction
+                                (y 261.17 to 289.17 um) removed
+   2_pins     2_pins.odb        305 ``wr_*`` pins placed from the ECO's pin order
+                                file, in an incremental global route session
+   3_repair   3_repair.odb      old pin route and hold buffers behind the write
+                                inputs removed, 550 spares connected, 30 tie cells
+                                moved, slew, setup and hold repair on the write
+                                channel's cones, driver sizing, legalization of
+                                new and resized cells only
+   4_route    4_route.odb       wires of changed nets taken out, detailed route
+   5_finish   5_final.odb       176,845 fillers back, clock network and change
+                                count, DEF, Verilog netlist and SPEF
+   6_gds      mci_top_eco.gds   DEF streamed with the partition's GDS by the
+                                flow's merge step, as the flow variant ``eco``
    =========  ================  ===================================================
+
+Repair in stage 3 reaches only the cones of the write channel's ports, 881
+cells behind the outputs and 354 ahead of the inputs (FLW-0959). The fill
+read data cones are left as the base built them, because the base is laid
+out against the 52 % budget.
 
 3 Changed instances
 ===================
 
-The change count leaves out fill, decap and tap cells on both sides. It
-equals sign-off's ``frozen`` figures.
+Stage 5 compares each own instance of the ECO with the base's cell list,
+with fill, decap and tap cells left out of both sides. The stages logged
+these counts.
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO: 494 buffers of the old pin route removed
+   [INFO FLW-0954] ECO spares: 10 on inputs, 540 on outputs, 30 outputs without (constant or shared), 30 tie cells moved to their pins
+   [INFO FLW-0964] ECO: 56 hold buffers behind the write inputs removed
+   [INFO FLW-0958] ECO changes: 421 added, 313 moved, 328 resized, 570 removed of 86900 own instances (0.84 % added or moved)
+
+The table below sorts the lines of ``5_changes.txt`` by kind. A cell that
+was both resized and moved is counted under both.
 
 .. table:: Changes against the base, by kind
 
-   ==========  ======  =================================================
-   Kind        Count   Cells
-   ==========  ======  =================================================
-   added       1,440   888 hold buffers, 525 slew buffers, 23 rebuffers,
-                       4 long-wire buffers (605 BUFx2, 447 BUFx4, 220
-                       BUFx5, 138 BUFx6f and 30 others)
-   moved       658     resized cells legalized, 30 tie cells at the east
-                       edge
-   resized     1,217   drivers on the 52 % paths, repair's sizing
-   removed     1,023   925 buffers and inverters of the old pin route, 6
-                       hold buffers behind the moved inputs, 92 by repair
-   ==========  ======  =================================================
+   ============================  =====  ==========  ============================================
+   Kind                          Count  Counted as  Cells
+   ============================  =====  ==========  ============================================
+   spares taken                  550    none        BUFx6f, two on each of 5 inputs, 270 outputs
+   spares to the SL flavour      10     resized     the input spares, same footprint
+   repair buffers                420    added       301 slew, 118 rebuffers, one long-wire
+                                                    (225 BUFx6f, 95 BUFx12f, 74 BUFx3, 26 other)
+   hold buffers                  1      added       BUFx2
+   resized cells                 316    resized     252 inverters, 45 buffers, 19 gates, 290 up
+                                                    in size, 14 down, 12 in flavour only
+   of them moved in repair       236    moved       median 1.2 um, at most 82.7 um
+   cells moved in repair         38     moved       same master, median 2.9 um, at most 86.3 um
+   spares moved in repair        7      moved       under 0.5 um
+   tie cells moved               30     moved       29 TIELOx1, 1 TIEHIx1, 364 to 422 um east
+   inverters kept                2      both        output inverters moved beside their registers
+   buffers of the old pin route  494    removed     208 BUFx3, 167 BUFx2, 87 BUFx6f, 32 other,
+                                                    68 of them base hold buffers
+   hold buffers behind inputs    56     removed     33 BUFx2, 14 BUFx3, 8 BUFx4, 1 BUFx6f
+   buffers removed by repair     20     removed     15 rebuffers and 5 slew buffers of the base
+   ============================  =====  ==========  ============================================
 
-``make check-eco-cap`` reads the added and moved figures of the run's
-``frozen`` check against the base's 85,920 own instances (standard cells,
-SRAMs and the four partitions; 181,317 fill, decap and tap cells left out):
-2,098 or 2.44 % against the cap of 6 %. ``make test-check-eco-cap`` failed
-it as required on the same report with 4,000 more added cells (7.10 %) and
-on one without the moved figure.
-
-The clock network of both revisions was compared by
-``make eco-clock-compare``: 1,976 cells and 18,632 sinks, with no
-difference in name, master, place, orientation, driver or sinks.
-``make test-clock-network`` resized one clock buffer of the ECO's database
-(``clkbuf_2_1_0_clk_core``, BUFx4 to BUFx8) and the compare failed on it.
+Of the 316 resized cells, 313 are now in the SL flavour. The added or moved
+share of 0.84 % is within the cap of 6 %.
 
 4 Slack of the moved paths
 ==========================
 
-The table below gives sign-off's worst setup by port group at SS in
-functional mode, read from its endpoint list, in ps, with the count of
-endpoints under zero.
+The port groups are the write outputs (``wr_*`` outputs, 52 %), the ready
+inputs (``wr_awready``, ``wr_wready``, 40 %), the response inputs
+(``wr_bvalid``, ``wr_bresp``, 40 %) and the fill read data inputs
+(``fill_rvalid``, ``fill_rdata``, ``fill_rid``, ``fill_rresp``, 52 %). The
+ECO's own report reads the routed ECO on its own extraction at SS and FF.
+Sign-off's figures are taken from the endpoint lists of run
+``eco_sl_slack`` (``sta.tsv`` of each corner), at the ends whose worst path
+starts or ends at the group's ports. The table gives the worst slack in
+functional mode, in ps.
 
-.. table:: Sign-off setup at SS by port group
+.. table:: Worst slack by port group, ECO's report and sign-off (ps)
+
+   ================  =====  ========  ========  ========  ========  ========
+   Group             Check  ECO SS    ECO FF    Sign-off  Sign-off  Sign-off
+                                                SS        TT        FF
+   ================  =====  ========  ========  ========  ========  ========
+   write outputs     setup  +36.1     +183.0    +30.6     +129.8    +183.2
+   ready inputs      setup  +47.3     +219.9    +47.4     +156.0    +212.6
+   response inputs   setup  +124.7    +266.8    +133.7    +226.9    +267.9
+   fill read data    setup  -7.4      +165.7    +2.6      +112.8    +163.1
+   all paths         setup  -7.4      +165.7    +2.6      +112.8    +163.1
+   write outputs     hold   +204.7    +122.8    +202.2    +150.9    +122.6
+   ready inputs      hold   +97.2     +66.2     +101.6    n/a       n/a
+   response inputs   hold   +121.6    +87.9     n/a       n/a       n/a
+   fill read data    hold   +19.9     +8.5      +17.0     +16.4     +7.6
+   all paths         hold   +19.9     +4.9      +17.0     +16.3     +5.6
+   ================  =====  ========  ========  ========  ========  ========
+
+No end of a group is under zero in sign-off. Its lists keep only the worst
+path of each end, and the hold paths of the response inputs, and of the
+ready inputs at TT and FF, lie under register paths to the same ends, so
+those cells read n/a. In shift mode every port group has over 4 ns of
+setup in both reports, the worst hold of all paths is that of functional
+mode, and sign-off's worst setup of all paths is +200.5 ps at SS.
+
+The worst end is a fill read data input, whose cone the ECO does not
+touch. ``fill_rdata[106]`` reaches its capture register over two base slew
+buffers (BUFx2 and BUFx4, 116.2 and 122.0 ps at SS in the ECO's report).
+The ECO's report reads it at -7.4 ps, its one end under zero, and sign-off
+at +2.6 ps.
+
+On the worst ready path, ``wr_wready`` crosses its two SL spares in 54.3
+and 54.6 ps at SS in the ECO's report. With regular-threshold spares the
+same base read -7.8 ps on ``wr_wready`` in sign-off (run
+``eco_closure_slack``, run record of the ECO closure). The global routes'
+estimates of stage 3 were a guide only. They read the write outputs at
+-98.6 ps and the ready inputs at +10.4 ps after repair, against +36.1 and
++47.3 ps once routed and extracted.
+
+5 Route changes
+===============
+
+The 305 ``wr_*`` pins moved from the north edge (M5, x 150.16 to 180.52 um)
+to the east edge (M6, y 261.67 to 288.67 um), and their nets were routed
+again globally in stage 2. Stage 3 listed 1,671 nets for the route stage,
+which include the 305 nets of stage 2, the spares' new nets and the nets of
+every added or resized cell.
+
+.. code-block:: text
+
+   [INFO FLW-0952] ECO pins: 305 nets rerouted globally
+   [INFO FLW-0961] ECO global route: 21 congested gcell edges, 20 of them in the band
+   [INFO FLW-0957] ECO route: wires of 0 of 1671 changed nets taken out
+
+After the incremental global route, 21 gcell edges were over the reserve,
+20 of them in the freed M6 band and all with free tracks, against 73 in the
+base (run record of the ECO closure). The route stage found no wire left on the listed nets, because the
+incremental sessions and repairs of stage 3 take out the wires of the nets
+whose pins they change (555 nets by the stage's log), and new nets have
+none. The detailed route had 4,411 violations after its first pass, 1,471
+of them shorts on M6, and none after the second. The routed top has
+1,428,798 um of wire and 1,039,006 vias.
+
+6 Attempts that failed
+======================
+
+* Driver sizing on the global routes, the last step of stage 3. Both passes
+  of the recorded run read worse and were taken back (FLW-0965), the write
+  outputs from -99.0 to -125.8 ps over 987 cells and the ready inputs from
+  +10.8 to -8.6 ps over 7 cells, so the step left this layout unchanged.
+* The trials on the same base in the run record of the ECO closure,
+  section 5, none of them kept. BUFx16f spares, a setup margin of 40 ps and
+  repair on the routed extraction each gained about 1 ps or less, and fill
+  read data capture registers moved under their pins left about 4,000
+  gcell edges over capacity.
+
+7 Equivalence
+=============
+
+``make eco-equiv`` exports the routed ECO netlist from ``5_final.odb`` and
+proves it against the RTL with the base's synthesis stages as hints,
+``scan_en`` held at 0 and ``scan_out`` left off both sides. The team's
+equivalence tool proved it EQUIVALENT in 21 s, with all 4,032 compare
+points compared and no difference. The undecided proofs of release 1.0
+(section 9) came from an x in the reference, a write lane's read of
+``beat_data`` past ``pair_q`` that the counter never reaches. The proof at
+the top reads that x as don't-care (review row ER-12, Tool bindings
+section 3).
+
+8 Not run
+=========
+
+* ``signoff run --release`` was not run on this layout.
+* 27 cells that repair moved by up to 17 um, four ``fill_rdata`` input
+  buffers among them, have nets outside the route stage's lists. Their
+  wires rest on the router's removal of the wires of each net that it
+  changed. Sign-off's routing and LVS checks passed on the layout (run
+  ``signoff_clean_eco``), but no check of the project's own looks at
+  those nets.
+
+9 The ECO of release 1.0
+========================
+
+The ECO revision of release 1.0 (stages of commit ed5020d on the base of commit
+8fd0935, run ``eco_revision``, 112 minutes with 4 jobs) failed sign-off on
+its slack check alone, and 29 checks passed, DRC and LVS among them. It
+added or moved 2,098 of 85,920 own instances (2.44 %), with 1,440 added,
+658 moved, 1,217 resized and 1,023 removed, and its clock network of 1,976
+cells and 18,632 sinks equalled the base's. After its global route 225
+gcell edges were over the reserve, 179 of them in the band, and sign-off's
+routing check passed with 6,332 nets rerouted against the base.
+
+Its sign-off setup at SS in functional mode is given below by port group,
+with the count of endpoints under zero.
+
+.. table:: Sign-off setup at SS by port group, release 1.0
 
    ================================  ========  ===========  =================
    Group                             Budget    Worst (ps)   Ends under zero
@@ -139,92 +278,11 @@ endpoints under zero.
    all other paths                   as base   +45.7        0
    ================================  ========  ===========  =================
 
-The worst slack of each mode and corner is given below in ps.
-
-.. table:: Sign-off slack, ECO revision
-
-   ======  ======  ===============  ===============
-   Mode    Corner  Setup            Hold
-   ======  ======  ===============  ===============
-   func    SS      -162.8           +7.2
-   func    TT      -7.2             +8.1
-   func    FF      +79.7    +1.5
-   shift   SS      +201.4   +7.2
-   shift   TT      +398.2   +8.1
-   shift   FF      +496.5   +1.5
-   ======  ======  ===============  ===============
-
-The flat timing of the ECO revision (``make flat-timing-eco-signoff``, the
-ECO's netlist and the partition's on sign-off's parasitics) reads the
-registers at +39.95 ps setup at SS and +1.49 ps hold at FF, as in the base,
-and the ``clk_core`` ports at -163.42 ps setup at SS (``wr_wready``) and
-+7.63 ps hold at FF, so its summary fails. The ports' figure is within 0.7
-ps of sign-off's.
-
-The ready inputs are the cause of the failing revision. On sign-off's
-worst path, ``wr_wready`` takes 196 ps from the start of its budget to
-reach the strip's write path over the pin's drive and two spares, and then
-365 ps through a slew buffer, an OA221, six buffers, an AO332 and an AO32
-to the load enable of a write output register, one of 290. The budget from
-the pin is 398 ps. The logic is frozen, and sizing can not take 163 ps out
-of it: a register slice on AW and W in the base's RTL is the fix, and it
-is not built.
-
-The fill read data inputs read -55.8 ps under the ECO's SDC on the base
-itself (``make eco-report-base``, the base's own extraction), because their
-capture registers take the clock up to 86 ps before the reference register
-and sit behind the base's hold buffers. Hold at FF has 19.1 ps there, so
-the ECO can not take the hold buffers out.
-
-5 Route changes
-===============
-
-The 305 ``wr_*`` pins moved from the north edge (M4 and M6) to the east edge
-(M6) and their nets were routed again globally in stage 2. Stage 3 noted
-3,948 nets whose pins were moved, added or resized. After the incremental
-global route, 225 gcell edges were over the reserve, 179 of them in the
-freed M6 band, none short of tracks, against 127 in the base. Detailed
-routing ended with no violation, and sign-off's routing check passed with
-6,332 nets rerouted against the base.
-
-6 Attempts that failed
-======================
-
-* ECO before this record (stages of commit 375d140): the ECO's hold repair
-  covered the fill read data cones, where the global routes read 35 ps less
-  hold at FF than extraction, and added hold buffers that cost up to 111 ps
-  of setup at SS. The response inputs kept five base hold buffers of 125 ps.
-  Figures at SS: ready -170.7, fill -73.8, response -73.6, write outputs
-  -33.5 ps, 2.78 % added or moved (run record of the ECO trials).
-* Driver sizing on the routed ECO's extraction, as a stage after the
-  detailed route. The routed ECO's SPEF was read for both corners and each
-  pass stepped the buffers and inverters on the failing paths two sizes
-  up. Every pass read worse after the swaps (fill -62.3 to -144.9, write
-  outputs -92.2 to -122.7, ready -149.0 to -203.8 ps), so each was taken
-  back and the stage was dropped. The cause was not found; a swapped cell
-  keeps its nets' wires, so the parasitics after ``replace_cell`` are
-  suspect.
-
-7 Equivalence
-=============
-
-Sign-off's ``equiv`` check proved the ECO netlist against the base's
-synthesis (6 items) and its ``rtl`` check against the RTL (7 items). The
-team's equivalence tool did not decide it: ``make eco-equiv`` exports the
-routed ECO netlist and runs the top's proof, which ended INCONCLUSIVE three
-times (813 s with the partition's settings; 2,389 s with both resets named,
-clock gates read as enables and the control rule off; 2,405 s with
-registers that no reset sets chosen after it), with 528 registers and the
-inferred clock gates unpaired. The cause, found later, was an x in the
-reference (review row ER-12); with x read as don't-care, ``make
-eco-equiv`` proves the routed ECO netlist of the ECO closure's layouts
-equal to the RTL in 25 s (tool notes).
-
-8 Not run
-=========
-
-* ``make signoff`` from a clean checkout with the ECO in it was not run: the
-  ECO was built and signed off in the build folder of the base's
-  clean-checkout sign-off.
-* ``signoff run --release`` was not run on the ECO revision, whose slack
-  check fails.
+The worst setup at TT was -7.2 ps and the worst hold +1.5 ps at FF. The
+ready inputs reached the load enables of the write output registers over
+an OA221, six buffers, an AO332 and an AO32, 365 ps that sizing could not
+shorten. The register slices on AW and W of the rebuilt base are the fix.
+Driver sizing on the routed ECO's extraction read worse after every pass
+and was dropped. The team's equivalence tool ended undecided three times
+on that netlist (813, 2,389 and 2,405 s), while sign-off's ``equiv`` and
+``rtl`` checks passed.
