@@ -538,10 +538,12 @@ ECO in it was not run.
    * - ER-13
      - The ECO's flat timing on sign-off's parasitics misses setup at SS by
        0.41 ps on ``fill_rdata``, where sign-off's slack check reads
-       +2.6 ps against a reference register at the same clock arrival.
+       +2.6 ps. The two pick different registers nearest the mean clock
+       arrival as the reference of the input delay, 3.0 ps apart at SS
+       with derates.
      - medium
-     - None yet. The cause of the 3 ps between the two readings has not
-       been traced, and the item stays in ``signoff/pending``.
+     - None yet. The fill read data paths need about 1 ps more, and the
+       item stays in ``signoff/pending``.
      - signoff_clean_eco
    * - ER-14
      - The ECO's legalization moved 27 cells by up to 17 um, four

@@ -265,10 +265,10 @@ Both revisions are signed off from a clean checkout of commit f424df6
 read data inputs and the write outputs meet their 52 %, with 2.6 ps of
 setup to spare at SS and 5.6 ps of hold at FF. Its flat timing, with the
 partitions as netlists, reads the fill read data inputs 0.41 ps short at
-SS. Both count the input delay from a reference register at the same
-clock arrival (594.8 ps at SS), and the cause of the 3 ps between the two
-readings has not been traced. The chip team should allow for that when it
-budgets ``fill_rdata``. The hand-off views in section 10 were made from that run,
+SS. The two pick different reference registers near the mean clock
+arrival, 3.0 ps apart with derates, and the input delay counts from that
+register. The chip team should allow for that when it budgets
+``fill_rdata``. The hand-off views in section 10 were made from that run,
 at commit 253b5b2, and the release bars of the two tops have not been run
 on them.
 

@@ -103,10 +103,13 @@ as netlists, gave the results below in ps (setup at SS, hold at FF).
    ===========================  ================  ================
 
 The ECO's miss is ``fill_rdata`` at SS, where sign-off's slack check read
-+2.6 ps. Both take a reference register at the same clock arrival
-(594.89 ps in flat timing, 594.80 ps in sign-off's figures), so the 3 ps
-between the readings come from elsewhere, and their cause has not been
-traced. The miss stays open in ``signoff/pending``. Shift mode passes in both revisions.
++2.6 ps. Both count the input delay from a register nearest the mean
+clock arrival of the top's registers (594.89 and 594.80 ps), but each
+picks its own: flat timing
+``u_write.g_lane[1].u_lane.g_pair[7].pair[48]``, reached at 637.4 ps with
+the late derate, and sign-off ``u_write.g_lane[3].u_lane.res_data_q[36]``,
+at 634.4 ps. Those 3.0 ps are the difference, and the miss stays open in
+``signoff/pending``. Shift mode passes in both revisions.
 
 The partition port budgets of each revision were written from these
 runs to ``constraints/mci_part_budgets_base.txt`` and
