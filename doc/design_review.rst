@@ -542,8 +542,10 @@ ECO in it was not run.
        arrival as the reference of the input delay, 3.0 ps apart at SS
        with derates.
      - medium
-     - None yet. The fill read data paths need about 1 ps more, and the
-       item stays in ``signoff/pending``.
+     - None yet, and the item stays in ``signoff/pending``. On the ECO's
+       own extraction, the three buffers under 20 ps on those paths put in
+       the super-low-threshold flavour took the worst from -0.4 to
+       +24.6 ps at SS with hold at FF unchanged (+5.3 ps); not built.
      - signoff_clean_eco
    * - ER-14
      - The ECO's legalization moved 27 cells by up to 17 um, four

@@ -146,9 +146,18 @@ this folder as ``handoff_base_manifest.txt`` and
 ``handoff_eco_manifest.txt``, and the partition's GDS, LEF and three timing
 views are alike in both (``compare_manifests: PASS, 5 files alike``).
 
-6 Not run
-=========
+6 Release bars
+==============
 
-* The release bars (``signoff run --release``) of the base top and of the
-  ECO top were not run on these layouts. The partition's are in the run
-  record of the release bars.
+``signoff run signoff/mci_part.toml --release -j 4`` was run on the
+partition on the same build at commit 253b5b2 (24 minutes). It compared
+the run's figures with ``runs/signoff.csv``, as recorded by run
+``signoff_clean_eco``, and found all 15 within their bounds.
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS mci_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars of the base top and of the ECO top were not run on these
+layouts, since each takes about 100 minutes.
