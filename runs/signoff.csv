@@ -36,7 +36,7 @@ mci_top-eco,hold_slack_ns,0.005567
 mci_top-eco,max_delays_ns,0.888
 mci_top-eco,period_ns,0.888
 mci_top-eco,power_mw,647.975
-mci_top-eco,setup_slack_ns,0.002628
+mci_top-eco,setup_slack_ns,0.021132
 mci_top-eco,synth_cells,53927
 mci_top-eco,timed_endpoints,102798
 mci_top-eco,wire_length_um,1.4288e+06
