@@ -47,4 +47,8 @@ in the last column.
    partition, clean ECO   GDS           +44.2       0            +9.1      2 edges     0      22,885 die       signoff_clean_eco.rst
    base top, clean ECO    GDS           +30.3       0            +7.7      73 edges    0      159,521 die      signoff_clean_eco.rst
    ECO top, clean ECO     GDS           +2.6        0            +5.6      21 edges    0      159,521 die      signoff_clean_eco.rst
+   ECO fill buffers SL    GDS           +21.1       0            +5.6      21 edges    n/a    159,521 die      eco_closure.rst
+   partition release 1.1  GDS           +44.2       0            +9.1      2 edges     0      22,885 die       release_1_1.rst
+   base top release 1.1   GDS           +30.3       0            +7.7      73 edges    0      159,521 die      release_1_1.rst
+   ECO top release 1.1    GDS           +21.1       0            +5.6      21 edges    0      159,521 die      release_1_1.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

@@ -18,47 +18,54 @@ base's.
 
 The revision was built by ``make eco-mci_top THREADS=8`` in
 ``build/mci_top_eco`` from the routed top of commit 235a12d, with the ECO
-stages of commit f424df6 (``flow/mci_top/eco`` and ``tools/eco.mk``), and
-reported by ``make eco-report-5_finish``. A rebuild from a clean checkout
-gave identical layouts. The reasons why the base and the stages changed
+stages of commit 32bb854 (``flow/mci_top/eco`` and ``tools/eco.mk``), and
+reported by ``make eco-report-5_finish``. The rebuild from a clean
+checkout of commit 32bb854 (run ``release_1_1``) gave identical layouts. The reasons why the base and the stages changed
 after release 1.0 are given in the run record of the ECO closure.
 
-Sign-off's slack and electrical checks pass on this layout (run
-``eco_sl_slack``, which ran these two checks only). Setup is +2.6 ps at
-SS, from ``fill_rdata[106]`` to ``u_front.u_fill_dist.capture_data[106]``,
-hold is +5.6 ps at FF, and no pin is over the slew or capacitance limit.
-The one failing item was the pending row of the earlier ``wr_wready``
-miss, under which nothing failed any more, and the row was then removed.
+Sign-off's slack and electrical checks passed on this layout first (run
+``eco_fill_slack``, which ran these checks and the extraction only, with
+``--record`` for their figures). Setup is +21.1 ps at SS, from
+``fill_rdata[137]`` to ``u_front.u_fill_dist.capture_data[137]``, hold is
++5.6 ps at FF, and no pin is over the slew or capacitance limit. With the
+stages of commit f424df6, before the fill read data buffers took the SL
+flavour, setup at SS was +2.6 ps (run ``eco_sl_slack``).
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 579 s
-   FAIL  slack        42 of 43 items passed, 580 s
-           fail pending/setup/func/SS: nothing fails under the pending row mci_top-eco:slack:setup/func/SS: remove the row
-   figures: period_ns=0.888 setup_slack_ns=0.002628 hold_slack_ns=0.005567
+   PASS  electrical   13 of 13 items passed, 647 s
+   PASS  parasitics   3 of 3 items passed, 648 s
+   PASS  slack        42 of 42 items passed, 649 s
+   figures: period_ns=0.888 setup_slack_ns=0.021132 hold_slack_ns=0.005567
 
 ``make eco-clock-compare`` found no difference between the clock networks
 of the base and the ECO in 1,971 cells and 18,901 sinks. The ECO added or
 moved 734 of the base's 86,900 own instances (0.84 %).
 
-The whole sign-off of this layout, from a clean checkout of commit
-f424df6 (run ``signoff_clean_eco``), ended in SIGNOFF PASS with 29 checks
-passed, frozen, equiv, rtl, DRC, LVS, routing and IR drop among them, at
-the slack given above. Its flat timing misses setup at SS by 0.41 ps on the
-fill read data inputs (run record of the clean-checkout sign-off).
+The sign-off of this layout with the release bars, from a clean checkout
+of commit 32bb854 (run ``release_1_1``), ended in SIGNOFF PASS with 31
+checks passed, lock, frozen, equiv, rtl, DRC, LVS, routing, IR drop and
+record among them, at the slack given above. The ECO's flat timing on
+sign-off's parasitics passes, +18.06 ps setup at SS on the fill read data
+inputs, where it missed by 0.41 ps with the stages of commit f424df6 (run
+record of release 1.1).
 
 .. code-block:: text
 
-   PASS  frozen       4 of 4 items passed, 365 s
-   PASS  slack        42 of 42 items passed, 878 s
-   PASS  mutants      2 of 2 items passed, 5203 s
-   SIGNOFF PASS mci_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   PASS  frozen       4 of 4 items passed, 265 s
+   PASS  slack        42 of 42 items passed, 654 s
+   PASS  mutants      2 of 2 items passed, 4648 s
+   PASS  drc          3 of 3 items passed, 5823 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mci_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. image:: mci_top_eco_layout.png
    :width: 640
    :alt: ECO revision of the top: write channel pins on the east edge over the freed band
 
-The ECO revision drawn by ``make picture-eco-mci_top``. The write channel's
+The ECO revision drawn by ``make picture-eco-mci_top``; drawn again from
+the layout of commit 32bb854, the picture is byte for byte the same, since
+the flavour changes of stage 5 do not show. The write channel's
 pins (red) stand on the upper east edge beside the freed M6 band, and the
 rest of the layout is the base's.
 
@@ -84,16 +91,20 @@ own, and each saves a database.
                                 channel's cones, driver sizing, legalization of
                                 new and resized cells only
    4_route    4_route.odb       wires of changed nets taken out, detailed route
-   5_finish   5_final.odb       176,845 fillers back, clock network and change
-                                count, DEF, Verilog netlist and SPEF
+   5_finish   5_final.odb       routed ECO extracted, buffers on fill read data
+                                paths under the setup margin at SS to the SL
+                                flavour, 176,845 fillers back, clock network and
+                                change count, DEF, Verilog netlist and SPEF
    6_gds      mci_top_eco.gds   DEF streamed with the partition's GDS by the
                                 flow's merge step, as the flow variant ``eco``
    =========  ================  ===================================================
 
 Repair in stage 3 reaches only the cones of the write channel's ports, 881
 cells behind the outputs and 354 ahead of the inputs (FLW-0959). The fill
-read data cones are left as the base built them, because the base is laid
-out against the 52 % budget.
+read data cones are not repaired, because the base is laid out against the
+52 % budget. Stage 5 gives the buffers and inverters on fill read data
+paths under 20 ps at SS on the routed ECO's extraction the SL flavour of
+their size; three base slew buffers took it.
 
 3 Changed instances
 ===================
@@ -107,7 +118,8 @@ these counts.
    [INFO FLW-0960] ECO: 494 buffers of the old pin route removed
    [INFO FLW-0954] ECO spares: 10 on inputs, 540 on outputs, 30 outputs without (constant or shared), 30 tie cells moved to their pins
    [INFO FLW-0964] ECO: 56 hold buffers behind the write inputs removed
-   [INFO FLW-0958] ECO changes: 421 added, 313 moved, 328 resized, 570 removed of 86900 own instances (0.84 % added or moved)
+   [INFO FLW-0961] ECO fill read data: 3 buffers to SL; setup at SS -0.3 -> 24.5 ps, hold at FF 5.3 -> 5.3 ps
+   [INFO FLW-0958] ECO changes: 421 added, 313 moved, 331 resized, 570 removed of 86900 own instances (0.84 % added or moved)
 
 The table below sorts the lines of ``5_changes.txt`` by kind. A cell that
 was both resized and moved is counted under both.
@@ -119,6 +131,8 @@ was both resized and moved is counted under both.
    ============================  =====  ==========  ============================================
    spares taken                  550    none        BUFx6f, two on each of 5 inputs, 270 outputs
    spares to the SL flavour      10     resized     the input spares, same footprint
+   fill read buffers to SL       3      resized     base slew buffers, BUFx2 and two BUFx4,
+                                                    same footprint, stage 5
    repair buffers                420    added       301 slew, 118 rebuffers, one long-wire
                                                     (225 BUFx6f, 95 BUFx12f, 74 BUFx3, 26 other)
    hold buffers                  1      added       BUFx2
@@ -135,7 +149,7 @@ was both resized and moved is counted under both.
    buffers removed by repair     20     removed     15 rebuffers and 5 slew buffers of the base
    ============================  =====  ==========  ============================================
 
-Of the 316 resized cells, 313 are now in the SL flavour. The added or moved
+Of the 316 resized cells of repair, 313 are now in the SL flavour. The added or moved
 share of 0.84 % is within the cap of 6 %.
 
 4 Slack of the moved paths
@@ -160,8 +174,8 @@ functional mode, in ps.
    write outputs     setup  +36.1     +183.0    +30.6     +129.8    +183.2
    ready inputs      setup  +47.3     +219.9    +47.4     +156.0    +212.6
    response inputs   setup  +124.7    +266.8    +133.7    +226.9    +267.9
-   fill read data    setup  -7.4      +165.7    +2.6      +112.8    +163.1
-   all paths         setup  -7.4      +165.7    +2.6      +112.8    +163.1
+   fill read data    setup  +17.5     +165.7    +21.1     +125.1    +163.1
+   all paths         setup  +16.8     +165.7    +21.1     +125.1    +163.1
    write outputs     hold   +204.7    +122.8    +202.2    +150.9    +122.6
    ready inputs      hold   +97.2     +66.2     +101.6    n/a       n/a
    response inputs   hold   +121.6    +87.9     n/a       n/a       n/a
@@ -177,10 +191,14 @@ setup in both reports, the worst hold of all paths is that of functional
 mode, and sign-off's worst setup of all paths is +200.5 ps at SS.
 
 The worst end is a fill read data input, whose cone the ECO does not
-touch. ``fill_rdata[106]`` reaches its capture register over two base slew
-buffers (BUFx2 and BUFx4, 116.2 and 122.0 ps at SS in the ECO's report).
-The ECO's report reads it at -7.4 ps, its one end under zero, and sign-off
-at +2.6 ps.
+repair. Before stage 5 took three base slew buffers on these paths to the
+SL flavour, ``fill_rdata[106]`` reached its capture register over a BUFx2
+and a BUFx4 of 116.2 and 122.0 ps at SS in the ECO's report, which read it
+at -7.4 ps and sign-off at +2.6 ps. Now the worst end is
+``fill_rdata[137]``, over ``input430`` (BUFx2, 90.8 ps) and
+``load_slew14544`` (BUFx4, 130.8 ps), both in the regular flavour since
+the path is over the margin on the stage's own reading: +17.5 ps in the
+ECO's report and +21.1 ps in sign-off.
 
 On the worst ready path, ``wr_wready`` crosses its two SL spares in 54.3
 and 54.6 ps at SS in the ECO's report. With regular-threshold spares the
@@ -233,8 +251,9 @@ of them shorts on M6, and none after the second. The routed top has
 ``make eco-equiv`` exports the routed ECO netlist from ``5_final.odb`` and
 proves it against the RTL with the base's synthesis stages as hints,
 ``scan_en`` held at 0 and ``scan_out`` left off both sides. The team's
-equivalence tool proved it EQUIVALENT in 21 s, with all 4,032 compare
-points compared and no difference. The undecided proofs of release 1.0
+equivalence tool proved the netlist of commit 32bb854 EQUIVALENT in 23 s
+in run ``release_1_1``, with all 4,032 compare points compared and no
+difference, as it did on the working build (20 s). The undecided proofs of release 1.0
 (section 9) came from an x in the reference, a write lane's read of
 ``beat_data`` past ``pair_q`` that the counter never reaches. The proof at
 the top reads that x as don't-care (review row ER-12, Tool bindings
@@ -243,12 +262,11 @@ section 3).
 8 Not run
 =========
 
-* ``signoff run --release`` was not run on this layout.
 * 27 cells that repair moved by up to 17 um, four ``fill_rdata`` input
   buffers among them, have nets outside the route stage's lists. Their
   wires rest on the router's removal of the wires of each net that it
-  changed. Sign-off's routing and LVS checks passed on the layout (run
-  ``signoff_clean_eco``), but no check of the project's own looks at
+  changed. Sign-off's routing and LVS checks passed on the layout (runs
+  ``signoff_clean_eco`` and ``release_1_1``), but no check of the project's own looks at
   those nets.
 
 9 The ECO of release 1.0

@@ -120,6 +120,16 @@ In ``flow/mci_top/eco/3_repair.tcl`` and its neighbours (commit 068d031):
   their size (commit f424df6), which has the same footprint, so nothing is
   placed again. On the ECO's extraction the two spares of ``wr_wready``
   went from 79.0 and 69.5 ps to 54.3 and 48.4 ps at SS.
+* The finish stage (``flow/mci_top/eco/5_finish.tcl``, commit 32bb854)
+  extracts the routed ECO first and gives each buffer or inverter on a
+  fill read data path under the setup margin at SS (20 ps) the
+  super-low-threshold flavour of its size. Three base slew buffers took it
+  (``load_slew28913`` BUFx2, ``load_slew35137`` and ``load_slew38791``
+  BUFx4). Footprint and pins are the same, so wires and fill stay as
+  routed. The stage logged setup at SS from -0.3 to +24.5 ps on the fill
+  read data, with hold at FF unchanged at +5.3 ps (FLW-0961). The flat
+  timing of the ECO had missed setup at SS by 0.41 ps on these inputs,
+  since it picks a reference register 3.0 ps later than sign-off's.
 
 4 Iterations
 ============
@@ -152,10 +162,16 @@ last rows are given in their notes.
    commit 068d031
    same base, ECO stages of commit  +3.24        +36.1      +47.3     -7.4       sign-off: setup +2.6 (fill read
    f424df6 (spares in SL)                                                        data), hold +5.6
+   same base, ECO stages of commit  +3.24        +36.1      +47.3     +17.5      sign-off: setup +21.1 (fill read
+   32bb854 (fill read buffers in                                                 data), hold +5.6; flat timing
+   SL)                                                                           passes
    ===============================  ===========  =========  ========  =========  ================================
 
-Sign-off read the ready input 5 to 6 ps better, and the fill read data at
-least 10 ps better, than the ECO's report on the last three rows.
+Sign-off read the ready inputs 4.9 to 6.2 ps better than the ECO's
+report with the spares in the regular flavour (rows of commit 068d031's
+stages), and alike with SL spares (+47.4 against +47.3 ps). It read the
+fill read data at least 10 ps better with the stages of commit 068d031 and
+f424df6, and 3.6 ps better with those of commit 32bb854.
 
 5 Attempts that failed
 ======================
