@@ -448,8 +448,9 @@ ECO in it was not run.
        the buffer trees behind the moved inputs removed whole and only the
        ports' paths repaired, and the spares on the write inputs in the
        super-low-threshold flavour. Sign-off's whole run then passes
-       (+2.6 ps setup at SS).
-     - eco_closure_slack, eco_sl_slack, signoff_clean_eco
+       (+2.6 ps setup at SS; +21.1 ps in release 1.1, after the fill read
+       data buffers of ER-13).
+     - eco_closure_slack, eco_sl_slack, signoff_clean_eco, release_1_1
    * - ER-4
      - The fill read data inputs miss 52 % by 55.1 ps at SS, 186 of 519
        ends. The base itself reads -55.8 ps under the ECO's SDC on its own
@@ -542,11 +543,14 @@ ECO in it was not run.
        arrival as the reference of the input delay, 3.0 ps apart at SS
        with derates.
      - medium
-     - None yet, and the item stays in ``signoff/pending``. On the ECO's
-       own extraction, the three buffers under 20 ps on those paths put in
-       the super-low-threshold flavour took the worst from -0.4 to
-       +24.6 ps at SS with hold at FF unchanged (+5.3 ps); not built.
-     - signoff_clean_eco
+     - Closed in commit 32bb854: the ECO's finish stage gives each buffer
+       on a fill read data path under 20 ps at SS the super-low-threshold
+       flavour of its size (three base buffers, same footprint, wires as
+       routed). Flat timing then reads +18.06 ps setup at SS on those
+       ports and sign-off +21.1 ps, with hold at FF unchanged, and the
+       pending row was removed. The two still pick different reference
+       registers.
+     - signoff_clean_eco, release_1_1
    * - ER-14
      - The ECO's legalization moved 27 cells by up to 17 um, four
        ``fill_rdata`` input buffers among them, whose nets are on neither

@@ -255,22 +255,23 @@ and everything else stays as in the base.
 The ECO revision is made from the base's routed database by the scripted
 stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
 clock network cell for cell (1,971 cells, 18,901 sinks, no difference, on
-the layouts of commits 235a12d and f424df6), its registers, its logic and
+the layouts of commits 235a12d and 32bb854), its registers, its logic and
 its outline, and leaves the partitions as routed: their GDS, abstract and
 timing views are the base's, byte for byte. It adds or moves 0.84 % of the
 top's own instances against a cap of 6 %.
 
-Both revisions are signed off from a clean checkout of commit f424df6
-(run record of the clean-checkout sign-off). In the ECO revision the fill
-read data inputs and the write outputs meet their 52 %, with 2.6 ps of
-setup to spare at SS and 5.6 ps of hold at FF. Its flat timing, with the
-partitions as netlists, reads the fill read data inputs 0.41 ps short at
-SS. The two pick different reference registers near the mean clock
-arrival, 3.0 ps apart with derates, and the input delay counts from that
-register. The chip team should allow for that when it budgets
-``fill_rdata``. The hand-off views in section 10 were made from that run,
-at commit 253b5b2, and the release bars of the two tops have not been run
-on them.
+Both revisions are signed off, with the release bars, from a clean
+checkout of commit 32bb854, release 1.1 (run record of release 1.1). In
+the ECO revision the fill read data inputs and the write outputs meet
+their 52 %, with 21.1 ps of setup to spare at SS and 5.6 ps of hold at FF.
+Its flat timing, with the partitions as netlists, reads the fill read data
+inputs at +18.06 ps setup at SS. Flat timing and sign-off pick different
+reference registers near the mean clock arrival, a few ps apart with
+derates, and the input delay counts from that register; the chip team
+should allow for that when it budgets ``fill_rdata``. Three base buffers
+on those paths take the super-low-threshold flavour in the ECO, which had
+read 0.41 ps short in flat timing before. The hand-off views in section
+10 were made from the run of release 1.1.
 
 10 Hand-off views
 =================

@@ -6,33 +6,41 @@
 Anser-MCI release notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 is commit 610e46f, and these notes were added in the commit
-after it. It holds the RTL, testbench, constraints, flow, sign-off
-configurations and run records of both revisions of ``mci_top``: the base revision, which is signed off, and the
-ECO revision for the next chip floorplan, which is built and checked but
-not signed off. The hand-off views of both are built by ``make handoff``
-from the layouts and sign-off runs that ``make signoff`` leaves.
+Release 1.1 is commit 32bb854, and these notes were added in the commits
+after it. It holds both revisions of ``mci_top`` signed off: the base, and
+the ECO revision for the next chip floorplan, with the write channel pins
+on the east edge and the fill read data and write outputs at 52 %. From a
+clean checkout of commit 32bb854, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` built the partition, the base top and the ECO top
+and ran the sign-off command on each with its release bars, which hold
+every check of a whole run and the comparison with ``runs/signoff.csv``
+(run ``release_1_1``, run record of release 1.1). Release 1.0 (section 5)
+had left the ECO revision short of sign-off, and release 1.1 is the first
+with all three configurations signed off.
 
-.. table:: Sign-off state of release 1.0
+.. table:: Sign-off state of release 1.1
 
    ================  ==================  ===========================================
    Configuration     Verdict             Run
    ================  ==================  ===========================================
-   ``mci_part``      SIGNOFF PASS        ``signoff_handoff``, clean checkout of
-                                         8fd0935; ``--release`` SIGNOFF PASS
-   ``mci_top``       SIGNOFF PASS        ``signoff_handoff``, clean checkout of
-                                         8fd0935; ``--release`` SIGNOFF PASS
-   ``mci_top-eco``   SIGNOFF FAIL,       ``eco_revision``, on the build folder of
-                     slack only          ``signoff_handoff``
+   ``mci_part``      SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
+   ``mci_top``       SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
+   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
    ================  ==================  ===========================================
+
+The hand-off views of both revisions were made by ``make handoff`` from
+that run's layouts and sign-off runs; their manifests are in ``runs/``.
 
 2 Contents
 ==========
 
-The release contains the items below. Every generated file names its
+Release 1.1 contains the items below, as release 1.0 did. Every generated file names its
 generator.
 
 .. table:: Contents
@@ -63,8 +71,73 @@ generator.
 3 Open items
 ============
 
-Each open item is listed in ``signoff/pending`` with its figure, and in the
-README.
+Each open item that a check of the project reports is listed in
+``signoff/pending`` with its figure; all are in the README.
+
+.. table:: Open items of release 1.1
+
+   ==================================  =============================================
+   Item                                Reason
+   ==================================  =============================================
+   global route reserve                2 gcell edges in the partition and 73 in the
+                                       base top end over the router's reserve, none
+                                       short of tracks; detailed routing is clean.
+                                       Five attempts at the top did not clear them.
+   sustained figure on other meshes    1.516 on the workload; ten more meshes give
+                                       1.262 to 1.649, mean 1.480. Three attempts
+                                       on the row-change drain were not built.
+   thin hold at FF                     +7.7 ps at the base top's sign-off and
+                                       +5.6 ps at the ECO's.
+   top's cell count                    53,860 against the limit of 54,000.
+   read past ``pair_q``                each write lane's ``beat_data`` read can
+                                       pass the end of ``pair_q`` for counter
+                                       values never reached after reset; no
+                                       testbench assertion covers the counter's
+                                       range (review row ER-12).
+   ECO nets off the reroute lists      27 cells moved by the ECO's legalization
+                                       have nets on no list of the route stage;
+                                       sign-off's routing and LVS pass (review
+                                       row ER-14).
+   ==================================  =============================================
+
+4 Changes since release 1.0
+===========================
+
+The base's RTL has register slices on AW and W (for the ECO review's
+ER-3), the base is laid out against the ECO's budgets, the base flow has a
+repair stage after the detailed route, and the ECO's stages were reworked
+(run record of the ECO closure). The spares on the write inputs and three
+base buffers on the fill read data paths take the super-low-threshold
+flavour of their size in the ECO. The team's equivalence tool proves the
+routed ECO netlist equal to the RTL (tool notes). The ECO's flat timing,
+0.41 ps short at SS on the fill read data inputs with the stages of commit
+f424df6, passes with those of release 1.1.
+
+5 Release 1.0
+=============
+
+Release 1.0 is commit 610e46f, and these notes were added in the commit
+after it. It holds the RTL, testbench, constraints, flow, sign-off
+configurations and run records of both revisions of ``mci_top``: the base revision, which is signed off, and the
+ECO revision for the next chip floorplan, which is built and checked but
+not signed off. The hand-off views of both are built by ``make handoff``
+from the layouts and sign-off runs that ``make signoff`` leaves.
+
+.. table:: Sign-off state of release 1.0
+
+   ================  ==================  ===========================================
+   Configuration     Verdict             Run
+   ================  ==================  ===========================================
+   ``mci_part``      SIGNOFF PASS        ``signoff_handoff``, clean checkout of
+                                         8fd0935; ``--release`` SIGNOFF PASS
+   ``mci_top``       SIGNOFF PASS        ``signoff_handoff``, clean checkout of
+                                         8fd0935; ``--release`` SIGNOFF PASS
+   ``mci_top-eco``   SIGNOFF FAIL,       ``eco_revision``, on the build folder of
+                     slack only          ``signoff_handoff``
+   ================  ==================  ===========================================
+
+Release 1.0 had these open items, each then in ``signoff/pending`` and in
+the README.
 
 .. table:: Open items of release 1.0
 
@@ -95,16 +168,3 @@ README.
                                        the partition and the base top pass them.
    ==================================  =============================================
 
-4 After release 1.0
-===================
-
-The work after release 1.0 is not released. It changes the base's RTL
-(register slices on AW and W, for the ECO review's ER-3), builds the base
-against the ECO's budgets, adds a repair stage after the detailed route and
-reworks the ECO's stages (run record of the ECO closure). From a clean
-checkout of commit f424df6, ``make signoff`` brought the partition, the
-base top and the ECO top to SIGNOFF PASS, and the team's equivalence tool
-proves the routed ECO netlist equal to the RTL (run record of the
-clean-checkout sign-off). The ECO's flat timing misses setup at SS by
-0.41 ps on the fill read data inputs, and the release bars of both tops
-have not been run on these layouts, so release 1.0 stays the last release.

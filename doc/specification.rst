@@ -932,10 +932,11 @@ registers' load enables from the east edge. And the base is synthesized and
 laid out against the ECO's constraints, 52 % on the fill read data inputs
 and the write outputs, while its own sign-off keeps 40 %. On the base so
 built, the ECO adds or moves 0.84 % of the top's own instances. The
-spares that carry the moved inputs are super-low-threshold cells. Sign-off's
-whole run passes on it, with 2.6 ps of setup at SS and 5.6 ps of hold
-(run record of the clean-checkout sign-off), and the fill read data and the
-write outputs meet their 52 %.
+spares that carry the moved inputs, and three base buffers on the fill
+read data paths, are super-low-threshold cells. Sign-off with its release
+bars passes on it, with 21.1 ps of setup at SS and 5.6 ps of hold (run
+record of release 1.1), and the fill read data and the write outputs meet
+their 52 %.
 
 13 Protocol models
 ==================
