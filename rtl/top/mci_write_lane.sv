@@ -135,7 +135,16 @@ module mci_write_lane (
     assign pair_q[64*entry +: 64] = pair;
   end
 
-  assign beat_data = pair_q[256*beat_index +: 256];
+  // The counter wraps at 5, so indexes 6 and 7 never occur; they read zero
+  // rather than past the end of the store.
+  always_comb begin
+    beat_data = '0;
+    for (int beat = 0; beat < 6; beat++) begin
+      if (beat_index == 3'(beat)) begin
+        beat_data = pair_q[256*beat +: 256];
+      end
+    end
+  end
 
   // A first beat can be taken in the cycle that the channel's ready rises,
   // so the counters add first and let the pop select last.
