@@ -6,6 +6,7 @@ TB_MAKEFILE  := $(lastword $(MAKEFILE_LIST))
 TB_ROOT      ?= $(abspath $(dir $(TB_MAKEFILE))..)
 TB_BUILD     ?= $(TB_ROOT)/build/tb
 TB_FILES     ?= tb/files.f
+TB_CHECKS    ?= $(TB_ROOT)/tb/mci_tb_beat_check.sv
 TB_MODELS    ?= $(sort $(wildcard $(TB_ROOT)/sim/*.sv))
 TB_RTL       ?= $(sort $(wildcard $(TB_ROOT)/rtl/common/*.sv $(TB_ROOT)/rtl/part/*.sv $(TB_ROOT)/rtl/top/*.sv))
 TB_RUNS      ?= smoke workload reset_core reset_apb reset_min fill_ooo bands \
@@ -24,10 +25,10 @@ TB_BINARY    := $(TB_BUILD)/verilator/Vmci_tb
 # Verilator, built as the sign-off command builds the bench
 # -----------------------------------------------------------------------------
 
-$(TB_BINARY): $(TB_SOURCES) $(TB_BENCH) $(TB_ROOT)/$(TB_FILES)
+$(TB_BINARY): $(TB_SOURCES) $(TB_BENCH) $(TB_CHECKS) $(TB_ROOT)/$(TB_FILES)
 	mkdir -p $(TB_BUILD)/verilator
 	cd $(TB_ROOT) && verilator --binary --timing -Wno-fatal --top-module mci_tb \
-	  -f $(TB_FILES) $(TB_SOURCES) -Mdir $(TB_BUILD)/verilator -j $(TB_THREADS) \
+	  -f $(TB_FILES) $(TB_SOURCES) $(TB_CHECKS) -Mdir $(TB_BUILD)/verilator -j $(TB_THREADS) \
 	  > $(TB_BUILD)/verilator_build.log 2>&1
 
 tb-verilator: $(TB_BINARY)
@@ -53,7 +54,7 @@ tb-poppy:
 	@cd $(TB_ROOT) && status=0 && \
 	for run in $(TB_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $(TB_FILES) $(TB_SOURCES) --top mci_tb --seed $(TB_SEED) \
+	  poppy sim -f $(TB_FILES) $(TB_SOURCES) $(TB_CHECKS) --top mci_tb --seed $(TB_SEED) \
 	    --threads $(TB_THREADS) --cache $(TB_BUILD)/poppy/cache \
 	    +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy_$$run.log 2>&1; \
 	  code=$$?; \
@@ -68,7 +69,7 @@ tb-poppy:
 tb-xcheck:
 	@mkdir -p $(TB_BUILD)/poppy
 	@cd $(TB_ROOT) && \
-	poppy sim -f $(TB_FILES) $(TB_SOURCES) --top mci_tb --seed $(TB_SEED) \
+	poppy sim -f $(TB_FILES) $(TB_SOURCES) $(TB_CHECKS) --top mci_tb --seed $(TB_SEED) \
 	  --threads $(TB_THREADS) --cache $(TB_BUILD)/poppy/cache \
 	  +test=xcheck +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy_xcheck.log 2>&1; \
 	code=$$?; \
