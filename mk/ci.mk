@@ -4,7 +4,7 @@
 
 CI_OUT       ?= $(BUILD)/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
-CI_STEPS     := model-selftest function-mci_part function-mci_top \
+CI_STEPS     := model-selftest function-mci_part function-mci_top bench-checks \
                 flow-mci_part checker-selftest eco-sdc synth-early-mci_top
 
 # The steps are pattern and plain rules on FORCE; make applies no pattern
@@ -33,6 +33,12 @@ ci-model-selftest: FORCE
 
 ci-function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/$*_function
+
+# The bench with the project's own checks, which the sign-off bench lists
+# leave out, and the beat check against a lane that wraps late
+ci-bench-checks: FORCE
+	$(MAKE) tb-verilator
+	$(MAKE) test-beat-check
 
 ci-flow-mci_part: FORCE
 	$(MAKE) flow-mci_part
