@@ -147,11 +147,6 @@ export-%: FORCE
 # A level that sets none of these proves what the partition does.
 eq_dir = $(realpath $(BUILD))/$(1)/eqcheck$(EQ_SUFFIX)
 
-# Each write lane of the top reads beat_data past the end of pair_q for
-# beat_index 6 and 7 (SV-276), which the counter never reaches after reset.
-# Under golden_x: free no relation between the registers was found.
-mci_top_EQ_GOLDEN_X = dont_care
-
 # {a: 0, b: 0} from "a:0 b:0"
 eq_map = {$(subst :,: ,$(call commas,$(1)))}
 
