@@ -56,6 +56,7 @@ module mci_write_lane (
   logic [23:0]  pair_clk;
   logic [23:0]  pair_enable;
   logic [1535:0] pair_q;
+  logic [2047:0] pair_padded;
   logic [4:0]   pair_write_index;
   logic [2:0]   beat_index;
   logic         beat_pop;
@@ -135,16 +136,10 @@ module mci_write_lane (
     assign pair_q[64*entry +: 64] = pair;
   end
 
-  // The counter wraps at 5, so indexes 6 and 7 never occur; they read zero
-  // rather than past the end of the store.
-  always_comb begin
-    beat_data = '0;
-    for (int beat = 0; beat < 6; beat++) begin
-      if (beat_index == 3'(beat)) begin
-        beat_data = pair_q[256*beat +: 256];
-      end
-    end
-  end
+  // The counter wraps at 5, so indexes 6 and 7 never occur; the store is
+  // padded to eight beats so that they read zero rather than past its end.
+  assign pair_padded = {512'd0, pair_q};
+  assign beat_data   = pair_padded[256*beat_index +: 256];
 
   // A first beat can be taken in the cycle that the channel's ready rises,
   // so the counters add first and let the pop select last.
