@@ -376,32 +376,43 @@ proc output_clock_offset {} {
   return [expr {$own - $all}]
 }
 
-if {[info exists ::env(MCI_OUTPUT_CLOCK_PORTS)]} {
-  set ports [get_ports -filter "direction == output" $::env(MCI_OUTPUT_CLOCK_PORTS)]
-  set ::output_registers [get_fanin -to $ports -startpoints_only -only_cells -flat]
+# Registers at the ports of a direction: those that drive the outputs or
+# those that the inputs reach first
+proc port_registers {ports direction} {
+  if {$direction eq "output"} {
+    set cells [get_fanin -to $ports -startpoints_only -only_cells -flat]
+  } else {
+    set cells [get_fanout -from $ports -endpoints_only -only_cells -flat]
+  }
   set names {}
+  foreach cell $cells {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]
+        && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc raise_port_registers {pattern direction clock budget report} {
+  set block [ord::get_db_block]
+  set ports [get_ports -filter "direction == $direction" $pattern]
+  set names [port_registers $ports $direction]
   set clock_nets {}
-  foreach cell $::output_registers {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
-      continue
-    }
-    lappend names [$inst getName]
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL"} {
-      lappend clock_nets [$clock getNet]
-    }
+  foreach name $names {
+    lappend clock_nets [[[$block findInst $name] findITerm CLK] getNet]
   }
   set ::output_registers [get_cells $names]
   set ::clock_registers {}
-  foreach register [all_registers -edge_triggered -cells -clock [get_clocks $::env(MCI_OUTPUT_CLOCK)]] {
+  foreach register [all_registers -edge_triggered -cells -clock [get_clocks $clock]] {
     set master [[ord::get_db] findMaster [get_property $register ref_name]]
     if {$master ne "NULL" && ![$master isBlock]} {
       lappend ::clock_registers $register
     }
   }
 
-  # Leaf buffers whose every load is an output register
+  # Leaf buffers whose every load is one of these registers
   set own [dict create]
   foreach name $names {
     dict set own $name 1
@@ -423,7 +434,6 @@ if {[info exists ::env(MCI_OUTPUT_CLOCK_PORTS)]} {
     }
   }
 
-  set budget $::env(MCI_OUTPUT_CLOCK_BUDGET)
   set start  [output_clock_offset]
   set raised 0
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -460,8 +470,8 @@ if {[info exists ::env(MCI_OUTPUT_CLOCK_PORTS)]} {
     incr raised [llength $moved]
   }
   set offset [output_clock_offset]
-  set file [open $::env(REPORTS_DIR)/4_cts_output_clock.rpt w]
-  puts $file "ports                $::env(MCI_OUTPUT_CLOCK_PORTS)"
+  set file [open $report w]
+  puts $file "ports                $pattern"
   puts $file "registers            [llength $names]"
   puts $file "leaf buffers         [llength $leaves]"
   puts $file "leaves raised        $raised"
@@ -469,7 +479,33 @@ if {[info exists ::env(MCI_OUTPUT_CLOCK_PORTS)]} {
   puts $file [format "offset after (ps)    %.2f" $offset]
   puts $file [format "budget (ps)          %.2f" $budget]
   close $file
-  utl::info FLW 915 [format "Output registers: %d on %d own leaves, %.1f ps from their clock's mean arrival (budget %.1f, was %.1f)"     [llength $names] [llength $leaves] $offset $budget $start]
+  return [list [llength $names] [llength $leaves] $offset $start]
+}
+
+if {[info exists ::env(MCI_OUTPUT_CLOCK_PORTS)]} {
+  lassign [raise_port_registers $::env(MCI_OUTPUT_CLOCK_PORTS) output $::env(MCI_OUTPUT_CLOCK) \
+    $::env(MCI_OUTPUT_CLOCK_BUDGET) $::env(REPORTS_DIR)/4_cts_output_clock.rpt] count leaves offset start
+  utl::info FLW 915 [format "Output registers: %d on %d own leaves, %.1f ps from their clock's mean arrival (budget %.1f, was %.1f)" \
+    $count $leaves $offset $::env(MCI_OUTPUT_CLOCK_BUDGET) $start]
+}
+
+# Capture registers of inputs whose minimum delay is 0 against the mean
+# arrival came up to 80 ps after it at FF, and hold repair put three to
+# four buffers in front of each. Where MCI_INPUT_CLOCK_PORTS names inputs,
+# the leaves of their first registers move up the tree in the same way.
+if {[info exists ::env(MCI_INPUT_CLOCK_PORTS)]} {
+  lassign [raise_port_registers $::env(MCI_INPUT_CLOCK_PORTS) input $::env(MCI_OUTPUT_CLOCK) \
+    $::env(MCI_INPUT_CLOCK_BUDGET) $::env(REPORTS_DIR)/4_cts_input_clock.rpt] count leaves offset start
+  utl::info FLW 916 [format "Input registers: %d on %d own leaves, %.1f ps from their clock's mean arrival (budget %.1f, was %.1f)" \
+    $count $leaves $offset $::env(MCI_INPUT_CLOCK_BUDGET) $start]
+}
+
+# =============================================================================
+# Scan order along the tree
+# =============================================================================
+
+if {[info exists ::env(MCI_SCAN_REORDER)] && $::env(MCI_SCAN_REORDER)} {
+  source $::env(MCI_COMMON)/scan_reorder.tcl
 }
 
 # =============================================================================

@@ -4,7 +4,7 @@
 
 MCI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 MCI_FLOW := $(MCI_ROOT)/flow/mci_part
-MCI_COMMON := $(MCI_ROOT)/flow/common
+export MCI_COMMON := $(MCI_ROOT)/flow/common
 
 # =============================================================================
 # Design and libraries
@@ -98,6 +98,12 @@ export PRE_IO_PLACEMENT_TCL = $(MCI_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCI_COMMON)/scan_stitch.tcl
 export MCI_SCAN_CHAINS               = clk_core:0 clk_core:1 clk_core:2 clk_core:3
 
+# Once the tree is built, the chains are reordered along it, flops of one
+# leaf together, so that shift paths share their clock paths
+export MCI_SCAN_REORDER = 1
+export MCI_SCAN_REORDER_BIN   = 2
+export MCI_SCAN_REORDER_LEVEL = 3
+
 # Cells fill about 38 % of the rows outside the bank keep-outs; 0.60 draws
 # the datapath toward the pins and channels and leaves each bin room for
 # the clock tree and hold buffers
@@ -145,8 +151,17 @@ export SETUP_SLACK_MARGIN = 20
 # Routing
 # =============================================================================
 
-export MIN_CLK_ROUTING_LAYER = M4
+# The flow routes clock nets on any signal layer. On the global routes a
+# trunk buffer of the top's tree then took 103 ps where the tree had been
+# balanced with 50 at M5, and hold repair there added 5,000 buffers
+# against 630 with the clock on the layers that the tree's estimate
+# assumes.
+export MCI_CLOCK_LAYERS = M5-M6
 export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_reserve.tcl
+# The global router stopped its rip-up of the top at 30 rounds with the
+# overflow still falling; given 100 it took 64
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
 export POST_GLOBAL_ROUTE_TCL = $(MCI_COMMON)/grt_reroute.tcl
 
 # =============================================================================

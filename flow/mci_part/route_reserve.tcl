@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
+
+# Clock nets keep to the layers of the tree's estimate
+set_routing_layers -clock $::env(MCI_CLOCK_LAYERS)

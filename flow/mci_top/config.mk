@@ -168,6 +168,15 @@ export MCI_RESET_BYPASS        = u_rst_*.u_bypass
 export MCI_RESET_BUFFER        = BUFx4_ASAP7_75t_R
 export MCI_TEST_MODE           = scan_mode
 
+# Chains stitched by placement crossed between branches of the tree at
+# two thirds of their shift paths, and those took 11,500 of the 14,000 hold
+# buffers. Once the tree is built, each clock's chains are reordered along
+# it, flops of one leaf together, and checked again.
+export MCI_SCAN_REORDER   = 1
+export MCI_SCAN_REORDER_BIN   = 2
+export MCI_SCAN_REORDER_LEVEL = 3
+export MCI_SCAN_CHECK_TCL = $(MCI_FLOW)/scan_check.tcl
+
 # The write channel's output registers are clocked no later than the mean
 # register arrival, from which the port budgets count: behind a clock gate
 # they came 89 ps after it, which the ECO's 52 % cannot spare. Their own
@@ -176,23 +185,41 @@ export MCI_OUTPUT_CLOCK_PORTS  = wr_*
 export MCI_OUTPUT_CLOCK        = clk_core
 export MCI_OUTPUT_CLOCK_BUDGET = 0
 
+# The capture registers of the fill read data and node inputs, whose
+# minimum delay is 0, took 1,400 hold buffers. They are held at the mean
+# arrival in the same way; at the tree they stood 0.5 ps before it, and
+# their misses came from the clock's routes (see the clock layers below).
+export MCI_INPUT_CLOCK_PORTS  = fill_rdata* node_tdata*
+export MCI_INPUT_CLOCK_BUDGET = 0
+
 # Two small buffers in series at each partition's scan_en pin: flat timing
 # read hold there 8 ps worse than the partition's view did, and 3.7 ps
 # short at FF with sign-off's parasitics
 export MCI_BLOCK_SCAN_DELAY = BUFx2_ASAP7_75t_R 2
 
-# Extraction took up to 12 ps off the hold slack of the global routes (scan
-# inputs in u_write at FF), and setup after extraction can read up to 24 ps
-# worse than on the global routes
-export HOLD_SLACK_MARGIN  = 15
+# Setup after extraction can read up to 24 ps worse than on the global
+# routes. Hold keeps 8 ps in hand: with the chains along the tree and the
+# clock on its own layers, the route stage's repair on the extracted
+# layout mends what extraction takes off, and at 15 ps the last pass of
+# the tree's repair padded 9,000 endpoints that met.
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 20
 
 # =============================================================================
 # Routing
 # =============================================================================
 
-export MIN_CLK_ROUTING_LAYER = M4
+# The flow routes clock nets on any signal layer. On the global routes a
+# trunk buffer of the top's tree then took 103 ps where the tree had been
+# balanced with 50 at M5, and hold repair there added 5,000 buffers
+# against 630 with the clock on the layers that the tree's estimate
+# assumes.
+export MCI_CLOCK_LAYERS = M5-M7
 export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_prepare.tcl
+# The global router stopped its rip-up of the top at 30 rounds with the
+# overflow still falling; given 100 it took 64
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
 export POST_GLOBAL_ROUTE_TCL = $(MCI_FLOW)/global_route.tcl
 
 # Input ports that lost their buffer in the repairs get one back, and hold

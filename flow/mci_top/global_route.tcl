@@ -1,14 +1,14 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl  Route again, then repair on the new routes
+# global_route.tcl  Repair once more on the global routes
 # -----------------------------------------------------------------------------
 
-source $::env(MCI_COMMON)/grt_reroute.tcl
-
-# The full route that follows repair moved hold at FF from the margin to
-# 0.06 ps and setup at SS to -26 ps, and extraction then read hold up to
-# 3 ps lower. Timing is repaired once more on these routes, and the new
-# buffers are routed incrementally.
+# The flow's own repair leaves its routes in place. A full route again at
+# this point once cleared a few edges over the reserve, but with clock nets
+# on their own layers it took the top from 38 edges over to 336, and hold
+# and setup moved by up to 80 ps, so the repair below starts from the
+# flow's incremental routes and routes its own cells incrementally.
 global_route -start_incremental
+estimate_parasitics -global_routing
 
 # Drivers of register clock pins over MCI_CLOCK_LEAF_SLEW_ROUTED on the
 # global routes are made larger before the repair, which also sees them

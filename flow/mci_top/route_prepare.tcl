@@ -14,6 +14,12 @@
 # room for every wire. Set here, the reserve leaves placement unchanged.
 set_global_routing_layer_adjustment M6 0.10
 
+# =============================================================================
+# Clock layers
+# =============================================================================
+
+set_routing_layers -clock $::env(MCI_CLOCK_LAYERS)
+
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
