@@ -708,8 +708,10 @@ estimate_parasitics -global_routing
 # Only new and resized cells are legalized; every other cell is LOCKED
 set added   {}
 set resized {}
+set places  [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  dict set places $name [$inst getLocation]
   if {![dict exists $before $name]} {
     lappend added $inst
     $inst setPlacementStatus PLACED
@@ -733,7 +735,18 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -congestion_report_file $out/3_congestion.rpt
 
-foreach inst [concat $added $resized] {
+# Cells that legalization moved keep their old wires until the route stage
+# takes those out, so their nets are listed with the new and resized ones
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $places $name] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+utl::info FLW 966 "ECO legalization: [llength $moved] cells moved, their nets routed again"
+
+foreach inst [concat $added $resized $moved] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend changed [[$iterm getNet] getName]
