@@ -221,12 +221,17 @@ export PRE_GLOBAL_ROUTE_TCL  = $(MCI_FLOW)/route_prepare.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 export POST_GLOBAL_ROUTE_TCL = $(MCI_FLOW)/global_route.tcl
+export MCI_GRT_REPAIR          = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 
-# Input ports that lost their buffer in the repairs get one back, and hold
-# misses that extraction finds after the detailed route are repaired on the
-# routed layout, to a margin of 5 ps
+# Input ports that lost their buffer in the repairs get one back; then
+# setup, hold (to a margin of 5 ps) and the electrical limits are repaired
+# on the extracted routed layout, in up to three rounds that route and
+# extract again
 export POST_DETAIL_ROUTE_TCL = $(MCI_FLOW)/route_repair.tcl
 export MCI_ROUTE_HOLD_MARGIN = 5
+export MCI_ROUTE_REPAIR_ROUNDS = 3
+export MCI_ROUTE_SETUP_MARGIN  = 0
 export MCI_ROUTE_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # =============================================================================

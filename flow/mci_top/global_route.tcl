@@ -1,22 +1,32 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl  Repair once more on the global routes
+# global_route.tcl  Clock leaves and repair on the global routes
 # -----------------------------------------------------------------------------
 
-# The flow's own repair leaves its routes in place. A full route again at
-# this point once cleared a few edges over the reserve, but with clock nets
-# on their own layers it took the top from 38 edges over to 336, and hold
-# and setup moved by up to 80 ps, so the repair below starts from the
-# flow's incremental routes and routes its own cells incrementally.
+# The routes stay as the flow left them. A full route again at this point
+# once cleared a few edges over the reserve, but with clock nets on their
+# own layers it took the top from 38 edges over to 336, and hold and setup
+# moved by up to 80 ps.
 global_route -start_incremental
 estimate_parasitics -global_routing
 
 # Drivers of register clock pins over MCI_CLOCK_LEAF_SLEW_ROUTED on the
-# global routes are made larger before the repair, which also sees them
+# global routes are made larger
 if {[info exists ::env(MCI_CLOCK_LEAF_SLEW_ROUTED)]} {
   source $::env(MCI_COMMON)/clock_leaves.tcl
   size_clock_leaves $::env(MCI_CLOCK_LEAF_SLEW_ROUTED) -global_routing
 }
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# On the global routes the clock's trunk stages read up to twice the delay
+# that extraction gives them after detailed routing (109 ps against 52 at
+# FF for one BUFx6f), and setup repair pads hold as it goes, so a repair
+# here put in thousands of hold buffers on paths that extraction finds far
+# clear, and slew repair strings of small buffers on setup paths. With
+# MCI_GRT_REPAIR at 0 this stage repairs nothing (the flow's own repair is
+# skipped by SKIP_INCREMENTAL_REPAIR), and setup, hold and the limits are
+# repaired on the extraction after detailed routing (route_repair.tcl).
+if {$::env(MCI_GRT_REPAIR)} {
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,24 +1,20 @@
 # -----------------------------------------------------------------------------
-# route_repair.tcl  Last hold misses repaired on the routed layout
+# route_repair.tcl  Timing repaired on the extracted routed layout
 # -----------------------------------------------------------------------------
 
-# Extraction after the detailed route can read hold under zero where the
-# global routes read the margin: one fill read data capture register went
-# from over +12.5 ps on the global routes to -5.9 ps at SS once extracted.
-# And the repair on the global routes can take out the buffer behind an
-# input port, which sign-off's electrical check asks for: it did so at
-# wr_bvalid and wr_bresp[1] on one layout. So each input port whose net
-# meets a cell other than a buffer first gets a buffer of
-# MCI_ROUTE_PORT_BUFFER; then the routed layout is extracted, every corner
-# reads the same SPEF (ASAP7 has one set of extraction rules), and where
-# hold misses MCI_ROUTE_HOLD_MARGIN it is repaired to it, at the ends that
-# miss only, with no setup path taken under zero. Padding the ends that
-# met the margin as well added 345 hold buffers on one layout, two of them
-# on long wires in the pass-through corridor whose slew at SS then broke
-# the 320 ps limit in sign-off. Only the new and resized cells are
-# legalized, the nets on their pins lose their wires, and the router routes
-# those again. With neither a port buffer nor a hold miss the layout stays
-# as it is.
+# The global routes misjudge the clock's trunks, so the layout is repaired
+# here, on its extraction. The repair can take out the buffer behind an
+# input port, which sign-off's electrical check asks for (wr_bvalid and
+# wr_bresp[1] on one layout), so each input port whose net meets a cell
+# other than a buffer first gets a buffer of MCI_ROUTE_PORT_BUFFER, placed
+# and routed with every other cell locked. Every corner reads the same
+# SPEF (ASAP7 has one set of extraction rules). Then setup, hold and the
+# electrical limits are repaired in rounds that route and extract again
+# and are undone where they lose. Hold is repaired at the ends that miss
+# MCI_ROUTE_HOLD_MARGIN only: padding the ends that met it as well added
+# 345 hold buffers on one layout, two of them on long wires in the
+# pass-through corridor whose slew at SS then broke the 320 ps limit in
+# sign-off.
 set block [ord::get_db_block]
 set rpt   $::env(REPORTS_DIR)/5_route_repair.rpt
 set spef  $::env(RESULTS_DIR)/5_2_route_repair.spef
@@ -52,10 +48,61 @@ proc worst_hold {} {
   return $worst
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+proc route_snapshot {block} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $before
 }
+
+# New and resized cells are legalized with every other cell locked, the
+# nets on their pins lose their wires, and the router routes them again;
+# returns {added resized rerouted}
+proc route_legalize {block before} {
+  set changed {}
+  set count_added 0
+  set count_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr count_added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr count_resized
+    } else {
+      $inst setPlacementStatus LOCKED
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend changed [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+
+  global_route -start_incremental
+  set cleared 0
+  foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt
+  list $count_added $count_resized $cleared
+}
+
+set before [route_snapshot $block]
 
 # Input ports whose net meets logic with no buffer between; clock ports and
 # ports without loads stay as they are
@@ -82,64 +129,35 @@ set file [open $rpt w]
 set hold_before [worst_hold]
 puts $file "port_buffers [llength $port_buffers] [join $port_buffers { }]"
 puts $file [format "hold_before_ps %.2f" $hold_before]
-if {$hold_before >= 0 && ![llength $port_buffers]} {
-  puts $file "repair none"
-  close $file
-  utl::info FLW 971 [format "Route repair: worst hold %.2f ps, every input port buffered, nothing to repair" $hold_before]
-  return
-}
-if {$hold_before < $::env(MCI_ROUTE_HOLD_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) -setup_margin 0 \
-    -hold_missed_only -skip_pin_swap -skip_gate_cloning -skip_last_gasp
-}
 
-# New and resized cells are legalized with every other cell locked
-set changed {}
-set count_added 0
-set count_resized 0
+# Port buffers are placed and routed first; then setup, hold and the
+# electrical limits are repaired on the extraction, in rounds that route
+# and extract again and are undone where they lose
+set totals {0 0 0}
+if {[llength $port_buffers]} {
+  set totals [route_legalize $block $before]
+  route_extract $spef
+}
+set before [route_snapshot $block]
+repair_routed_timing -rounds $::env(MCI_ROUTE_REPAIR_ROUNDS) \
+  -setup_margin $::env(MCI_ROUTE_SETUP_MARGIN) -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) \
+  -hold_args {-hold_missed_only} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    incr count_added
+    lset totals 0 [expr {[lindex $totals 0] + 1}]
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr count_resized
-  } else {
-    $inst setPlacementStatus LOCKED
-    continue
-  }
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend changed [$iterm getNet]
-    }
+    lset totals 1 [expr {[lindex $totals 1] + 1}]
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 1]
-  }
-}
-
-global_route -start_incremental
-set cleared 0
-foreach net [lsort -unique $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt
-
 route_extract $spef
 set hold_after [worst_hold]
+lassign $totals count_added count_resized cleared
 puts $file "added $count_added"
 puts $file "resized $count_resized"
-puts $file "nets_rerouted $cleared"
+puts $file "nets_rerouted_for_ports $cleared"
 puts $file [format "hold_after_ps %.2f" $hold_after]
 close $file
-utl::info FLW 971 [format "Route repair: %d port buffers, %d cells added in all, %d resized, %d nets routed again; worst hold %.2f -> %.2f ps" \
-  [llength $port_buffers] $count_added $count_resized $cleared $hold_before $hold_after]
+utl::info FLW 971 [format "Route repair: %d port buffers, %d cells added in all, %d resized; worst hold %.2f -> %.2f ps" \
+  [llength $port_buffers] $count_added $count_resized $hold_before $hold_after]
