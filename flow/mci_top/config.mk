@@ -233,6 +233,9 @@ export MCI_ROUTE_HOLD_MARGIN = 5
 export MCI_ROUTE_REPAIR_ROUNDS = 3
 export MCI_ROUTE_SETUP_MARGIN  = 0
 export MCI_ROUTE_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export MCI_ROUTE_PORT_HOLD_CLOCK  = clk_core
+export MCI_ROUTE_PORT_HOLD_PORTS  = node_* fill_r* fill_arready wr_awready wr_wready wr_bvalid wr_bresp*
+export MCI_ROUTE_PORT_HOLD_MARGIN = 8
 
 # =============================================================================
 # Finishing

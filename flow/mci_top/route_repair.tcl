@@ -125,6 +125,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Hold at the input ports read up to 7 ps worse at sign-off than on this
+# extraction (fill_rdata capture registers, -2.1 against +5.0 ps at FF),
+# since the two pick their reference registers apart. For the repair, the
+# inputs of MCI_ROUTE_PORT_HOLD_CLOCK named in MCI_ROUTE_PORT_HOLD_PORTS
+# may also arrive MCI_ROUTE_PORT_HOLD_MARGIN ps before that clock's mean.
+if {[info exists ::env(MCI_ROUTE_PORT_HOLD_PORTS)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(MCI_SDC)
+  set_propagated_clock [all_clocks]
+  set_input_delay {*}[at_mean_arrival $::env(MCI_ROUTE_PORT_HOLD_CLOCK)] -min -add_delay \
+    [expr {-$::env(MCI_ROUTE_PORT_HOLD_MARGIN)}] \
+    [get_ports -filter "direction == input" $::env(MCI_ROUTE_PORT_HOLD_PORTS)]
+}
+
 set file [open $rpt w]
 set hold_before [worst_hold]
 puts $file "port_buffers [llength $port_buffers] [join $port_buffers { }]"
