@@ -170,3 +170,17 @@ test-flat-timing: FORCE
 	: > $(FLAT_BAD)/func_SS.ports
 	python3 scripts/flat_timing_summary.py $(FLAT_BAD) --modes func --corners SS; test $$? -eq 2
 	@echo "test-flat-timing: PASS"
+
+# =============================================================================
+# Hold buffers by cause
+# =============================================================================
+
+# CENSUS_DB names another routed database, such as the release's
+CENSUS_DB ?= $(call orfs_results,$*)/6_final.odb
+
+hold-census-%: FORCE
+	@mkdir -p $(BUILD)/$*/census
+	MCI_CENSUS_DB=$(CENSUS_DB) MCI_CENSUS_OUT=$(BUILD)/$*/census/hold.rpt \
+	$(LAYPNR) -exit -no_splash flow/common/hold_census.tcl \
+	  > $(BUILD)/$*/census/hold.log 2>&1 || (tail -20 $(BUILD)/$*/census/hold.log; exit 1)
+	@cat $(BUILD)/$*/census/hold.rpt
