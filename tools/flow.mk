@@ -78,7 +78,7 @@ LAYOUT_STAGE ?= place
 layout_common = $(filter-out flow/common/layout_picture.tcl flow/common/block_views.tcl \
                   flow/common/export.tcl flow/common/flat_timing.tcl flow/common/clock_pins.tcl \
                   flow/common/output_delay.tcl flow/common/handoff_views.tcl \
-                  flow/common/port_budgets.tcl flow/common/hold_census.tcl,$(wildcard flow/common/*))
+                  flow/common/port_budgets.tcl flow/common/hold_census.tcl flow/common/handoff_sdc.tcl,$(wildcard flow/common/*))
 
 orfs_results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base
 orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
