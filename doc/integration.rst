@@ -311,3 +311,90 @@ cell, so that a chip-level timer adds its own. The writer leaves out path
 exceptions with ``-through`` or ``-to``, so the views may be tighter than
 the macro on those paths. The partition's files are the same in both
 folders, which ``make check-eco-partitions`` shows from the two manifests.
+
+10.1 Stand-alone constraints
+----------------------------
+
+The SDCs in ``sdc/`` are written by ``make handoff`` from the project's
+constraints and read without the sign-off installation. The project's
+constraints take the reference of every port delay from a helper of that
+installation, which names the register nearest the mean clock arrival. In
+the hand-off SDCs the helper is not sourced, and that register's clock pin
+is written into each port delay (``-clock clk_core -reference_pin [get_pins
+{...}]``). Clocks, uncertainties, case analysis, exceptions, driving cells,
+loads and derates are as in the project's constraints.
+
+The registers were found on the routed layout that sign-off timed, with
+its SS, TT and FF parasitics loaded together, by the helper as sign-off's
+timing runs it. One SDC serves every corner, so each clock takes the
+register nearest the mean at all three corners together, within 0.15 ps
+of the mean at each. Sign-off times one corner a session and picks another
+register at each corner. The hand-off's register takes its clock up to
+2.1 ps earlier or later than sign-off's register of the same corner, and
+port slacks differ by as much. Each file lists its registers and their
+offsets in its header, and both modes of a level take the same registers.
+For the views of release 1.1 they are given in the table below.
+
+.. table:: Reference registers of the hand-off SDCs, at their ``CLK`` pins
+
+   ========  ============  ============  ====================================================================
+   Revision  Level         Clock         Register
+   ========  ============  ============  ====================================================================
+   base      ``mci_top``   ``clk_core``  ``u_front.g_prefetch[7].u_prefetch.u_boxes.entry[1][5]$_DFFE_PP_``
+   base      ``mci_top``   ``clk_apb``   ``u_apb.ref_a_stride_q[10]$_SDFFE_PP0P_``
+   ECO       ``mci_top``   ``clk_core``  ``u_front.g_prefetch[7].u_prefetch.u_boxes.entry[1][2]$_DFFE_PP_``
+   ECO       ``mci_top``   ``clk_apb``   ``u_apb.ref_a_base_q[22]$_SDFFE_PP0P_``
+   both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[124]$_DFF_P_``
+   both      ``mci_part``  ``clk_core``  ``u_fill_queue.gen_entry[0].stored_word[76]$_DFF_P_``
+   ========  ============  ============  ====================================================================
+
+The SDCs leave the clocks ideal, as the project's constraints do. A session
+on the routed views must propagate them after reading the SDC, because the
+netlist holds the built tree and the SPEF its wires. The views are read
+with OpenSTA alone as below, here for the top level in functional mode.
+``KIT_SS`` holds the kit's standard cell Liberty files of that corner and
+those of its two SRAMs, ``fakeram_256x64`` and ``fakeram7_128x64``. The
+partition is read the same way from its own netlist, SPEF and SDC, without
+``mci_part_CORNER.lib``.
+
+::
+
+   define_corners SS TT FF
+   foreach lib [concat $KIT_SS lib/mci_part_slow.lib] { read_liberty -corner SS $lib }
+   foreach lib [concat $KIT_TT lib/mci_part_typical.lib] { read_liberty -corner TT $lib }
+   foreach lib [concat $KIT_FF lib/mci_part_fast.lib] { read_liberty -corner FF $lib }
+   read_verilog netlist/mci_top.v
+   link_design mci_top
+   read_spef -corner SS spef/mci_top_SS.spef
+   read_spef -corner TT spef/mci_top_TT.spef
+   read_spef -corner FF spef/mci_top_FF.spef
+   read_sdc sdc/mci_top_func.sdc
+   set_propagated_clock [all_clocks]
+   report_checks -path_delay min_max
+
+Fill, decap and tap cells have no Liberty view and link as black boxes.
+``make check-handoff-sdc`` runs these sessions for every level and mode of
+both revisions (``check-handoff-sdc-base`` and ``check-handoff-sdc-eco``
+for one). It fails on a missing file, on a cell without a timing view
+other than fill, decap and tap cells, on any warning or error while an SDC
+is read, on any file that an SDC sources and on an SDC without port
+delays. It prints the port delays read and the worst slacks. ``make
+test-check-handoff-sdc`` shows it failing on the project's own SDC, which sources the helper, and on a misspelt
+reference pin. On the views of release 1.1 it gave the results below, at
+the worst of the three corners.
+
+.. table:: Hand-off SDCs read with the views alone (slack in ps)
+
+   ============  =====  ===========  ============  ============  ============  ============
+   Level         Mode   Port delays  Base setup    Base hold     ECO setup     ECO hold
+   ============  =====  ===========  ============  ============  ============  ============
+   ``mci_top``   func   3,260        +30.28        +7.62         +19.35        +5.57
+   ``mci_top``   shift  3,264        +174.29       +7.62         +200.48       +5.57
+   ``mci_part``  func   1,332        +44.18        +9.13         +44.18        +9.13
+   ``mci_part``  shift  1,332        +2,413.84     +9.13         +2,413.84     +9.13
+   ============  =====  ===========  ============  ============  ============  ============
+
+These agree with sign-off within 0.2 ps, except the ECO's functional setup
+at SS on ``fill_rdata``. Sign-off reads 21.1 ps there, and the hand-off's
+``clk_core`` register takes its clock 1.8 ps later at SS than sign-off's
+register of that corner.
