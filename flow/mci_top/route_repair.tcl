@@ -139,6 +139,13 @@ if {[info exists ::env(MCI_ROUTE_PORT_HOLD_PORTS)]} {
     [get_ports -filter "direction == input" $::env(MCI_ROUTE_PORT_HOLD_PORTS)]
 }
 
+# With the test mode lifted, as for the tree's repair, the reset ports'
+# paths through the synchronizers' scan bypasses are timed too, which
+# shift mode bounds by the asynchronous inputs' limit
+if {[info exists ::env(MCI_TEST_MODE)]} {
+  unset_case_analysis [get_ports $::env(MCI_TEST_MODE)]
+}
+
 set file [open $rpt w]
 set hold_before [worst_hold]
 puts $file "port_buffers [llength $port_buffers] [join $port_buffers { }]"
