@@ -147,13 +147,6 @@ export-%: FORCE
 # A level that sets none of these proves what the partition does.
 eq_dir = $(realpath $(BUILD))/$(1)/eqcheck$(EQ_SUFFIX)
 
-# The top's reference still holds x (gatesyn ref's findings: x Const and
-# x Index in mci_top, with no source line). The placed netlist
-# is proved under golden_x: free, but the netlists after the clock tree's
-# repair are not (NOT-EQUIVALENT (exit 1), a difference at
-# $box.cell:mci_part.fill_data[138]) and are proved under dont_care.
-mci_top_EQ_GOLDEN_X ?= dont_care
-
 # {a: 0, b: 0} from "a:0 b:0"
 eq_map = {$(subst :,: ,$(call commas,$(1)))}
 
@@ -194,3 +187,13 @@ equiv-%: FORCE
 	} > $(call eq_dir,$*)/job.yaml
 	cd $(call eq_dir,$*) && $(EQCHECK) --config job.yaml
 
+# The routed netlist against the RTL: repairs and the scan reorder after
+# the placed netlist's proof change the netlist again
+equiv-routed-%: FORCE
+	@test -f $(call orfs_results,$*)/6_final.odb || (echo "equiv-routed-$*: finish the layout first"; exit 1)
+	MCI_EXPORT_DB=$(call orfs_results,$*)/6_final.odb \
+	MCI_EXPORT_STEM=$(abspath $(BUILD))/$*/$*_routed \
+	MCI_EXPORT_DROP_PORTS="scan_out*" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) flow/common/export.tcl \
+	  > $(BUILD)/$*/export_routed.log 2>&1 || (tail -20 $(BUILD)/$*/export_routed.log; exit 1)
+	$(MAKE) --no-print-directory equiv-$* EQ_NETLIST=$(BUILD)/$*/$*_routed_eq.v EQ_SUFFIX=_routed
