@@ -25,6 +25,16 @@ proc reorder_driver {net} {
   return "NULL"
 }
 
+proc reorder_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc reorder_is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -245,11 +255,13 @@ dict for {clock indexes} $chains_of {
       error "scan_reorder: scan_out\[$index\] is not connected"
     }
 
-    # What the last element's QN drives toward scan_out: a repeater's input
-    # or the port itself
+    # The pin that moves to the new last element: back from scan_out
+    # through repeaters that drive nothing else. A repeater that also
+    # drives logic stays where it is, or the logic would follow the chain:
+    # the functional output behind a chain's last flop once did.
     set tail $out
     set net  [$out getNet]
-    while {1} {
+    while {[reorder_loads $net] == 1} {
       set driver [reorder_driver $net]
       if {$driver eq "NULL"} {
         error "scan_reorder: scan_out\[$index\] has no driver"
