@@ -74,4 +74,4 @@ final-mci_part:
 	$(MAKE) views-routed-mci_part
 	$(MAKE) picture-mci_part
 	$(MAKE) stage-times-mci_part
-	$(MAKE) -k check-placement-mci_part vt-share-mci_part equiv-mci_part check-route-mci_part
+	$(MAKE) -k check-placement-mci_part vt-share-mci_part equiv-mci_part equiv-routed-mci_part check-route-mci_part

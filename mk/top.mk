@@ -65,4 +65,4 @@ final-mci_top:
 	$(MAKE) export-final-mci_top
 	$(MAKE) picture-routed-mci_top
 	$(MAKE) stage-times-mci_top
-	$(MAKE) -k check-route-mci_top flat-timing-mci_top
+	$(MAKE) -k equiv-routed-mci_top check-route-mci_top flat-timing-mci_top
