@@ -15,7 +15,9 @@ followed. Each finding below has a failing case that was worked through the
 plan, and the plan was fixed as stated. No requirement was eased. The
 findings of the project's own protocol models follow in section 4, the
 changes that the workload run forced in section 5, and the findings of the
-hand-off review of the signed-off layouts in section 6. Testbench runs are named
+hand-off review of the signed-off layouts in section 6, those of the ECO
+revision in section 7 and those of the repair and route review in
+section 8. Testbench runs are named
 by their test name (``smoke``, ``workload``, ``reset_core``, ``reset_apb``,
 ``reset_min``, ``fill_ooo``, ``bands``, ``largest_vectors``, ``edge_pan``,
 ``write_holdoff``, ``stop_idle`` and ``passthrough`` in Verilator and the
@@ -532,10 +534,18 @@ ECO in it was not run.
        The counter wraps at 5 from reset, so the read is never taken, but
        simulation gives x there before reset and synthesis any value.
      - low
-     - No RTL change. The equivalence proof at the top reads that x as
-       don't-care, with the reason in the tool notes. No assertion on the
-       counter's range was added to the testbench.
-     - equiv-mci_top, eco-equiv
+     - Closed in commit bc16c52: the store is padded to eight beats in
+       the RTL, so that indexes 6 and 7 read zero, and synthesis no longer
+       warns of the read. The top's equivalence job is back to
+       ``golden_x: free``, under which the placed and the routed base
+       netlists of commit 53c1ee2 were proved. A bench check in its own
+       file asserts after reset that no lane's ``beat_index`` passes 5, in
+       Verilator and the simulator, and ``test-beat-check`` shows it
+       failing on a lane that wraps at 7. Sign-off's bench lists leave that
+       file out, because its design check refuses a bench that binds into
+       the design.
+     - equiv-mci_top, equiv-routed-mci_top, tb-verilator and the
+       simulator's runs, test-beat-check
    * - ER-13
      - The ECO's flat timing on sign-off's parasitics misses setup at SS by
        0.41 ps on ``fill_rdata``, where sign-off's slack check reads
@@ -556,7 +566,98 @@ ECO in it was not run.
        ``fill_rdata`` input buffers among them, whose nets are on neither
        list of nets that the route stage takes out and routes again.
      - low
-     - None yet. Sign-off's routing and LVS checks passed on the layout,
-       so the router's incremental session left them connected, but the
-       ECO's stages do not list those nets.
-     - signoff_clean_eco
+     - The repair stage now notes every cell whose place legalization
+       changed, with the added and resized ones, so the route stage takes
+       out and routes again the nets of moved cells too (message 966 of
+       the repair stage gives their count: 423 on the base of commit
+       53c1ee2).
+     - signoff_clean_eco, eco-mci_top
+
+8 Repair and route review
+=========================
+
+Release 1.1 carried far more repair logic at the top than its function
+needs, and both levels ended their global routes over the router's
+reserve. The findings below come from the routed layouts of release 1.1
+and the runs made to answer them (run record of the repair recovery). The
+layouts of this section are those of commit 53c1ee2.
+
+.. list-table:: Repair and route review
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The top held 14,023 hold buffers. By their cause (``make
+       hold-census-mci_top``), 11,292 sat on scan shift paths between
+       flops on two leaf nets of the tree and 441 on shift paths within
+       one, 1,551 behind input ports, 160 at the partitions' pins, 376
+       between registers and 203 elsewhere. The chains had been stitched
+       by place before the tree existed, and the tree's repair padded
+       9,250 ends that met hold to its 15 ps margin.
+     - medium
+     - The chains of each clock are stitched again once the tree stands,
+       by a walk that charges 3 um a tree level (``scan_reorder.tcl``),
+       and the tree's hold margin is 8 ps. 2,235 hold buffers remain at
+       the top, 1,999 in the partition (3,009 before).
+     - hold-census-mci_top, signoff slack
+   * - RR-2
+     - On the global routes the clock's trunk stages read up to twice
+       their delay after extraction (109 ps against 52 ps at FF for one
+       BUFx6f). The flow also routed clock nets on every layer. The
+       repair on the global routes then added 5,000 to 6,000 hold
+       buffers, on paths that extraction finds up to 160 ps clear, and
+       left setup at SS 38 ps short through them on the ``wr_wready``
+       paths.
+     - high
+     - Clock nets are routed on M5 to M7 (partition M5 to M6). The top
+       repairs nothing on the global routes; setup, hold and the limits
+       are repaired on the extracted routed layout in up to three rounds,
+       with 8 ps more hold for the clk_core input ports, whose reference
+       register sign-off picks apart from the flow's.
+     - check-route-mci_top, signoff slack
+   * - RR-3
+     - 8,346 slew buffers at the top. Most of them came from the repair
+       on the global routes, which strung small buffers on long nets.
+     - low
+     - With no repair on the global routes, 2,356 slew buffers remain,
+       and the electrical check passes. The top's own instances fell
+       from 86,888 to about 70,000.
+     - instance_census.py, signoff electrical
+   * - RR-4
+     - Global routing ended over the reserve: 2 gcell edges in the
+       partition and 73 at the top.
+     - low
+     - Not met. The partition ends 1 edge over, beside bank column
+       A4-A7. The top's count swings with small netlist changes, from 9
+       to 126 edges, nearly all at x 331 to 353 um above the write lanes,
+       where the ECO band blocks M6. Both rows stay in the pending list
+       with their figures and attempts. Detailed routing ends with no
+       violation.
+     - check-route-mci_part, check-route-mci_top
+   * - RR-5
+     - The hand-off SDCs sourced a helper of the sign-off installation,
+       which chip integration does not have.
+     - medium
+     - The hand-off SDCs are written with every port delay's reference
+       register resolved (integration notes, section 10.1), and
+       ``check-handoff-sdc`` reads them in OpenSTA with the hand-off views
+       alone. Run on the views of release 1.1; the views of the new
+       layouts were not written.
+     - check-handoff-sdc, test-check-handoff-sdc
+   * - RR-6
+     - A first scan reorder moved the repeater that a chain's last flop
+       shared with ``apb_prdata[23]``, so that output and three fill
+       distribution registers followed the chain. Sign-off's equiv check
+       and the routed netlist's proof under ``golden_x: free`` found it;
+       the proof under ``dont_care`` after the tree did not.
+     - high
+     - Only repeaters that drive nothing else move with a chain's end.
+       Both levels' whole flows now prove the routed netlist
+       (``equiv-routed-LEVEL``), and the top's proof is back under
+       ``free``.
+     - equiv-routed-mci_top, signoff equiv

@@ -168,3 +168,25 @@ the README.
                                        the partition and the base top pass them.
    ==================================  =============================================
 
+
+6 After release 1.1
+===================
+
+Main carries the work toward release 1.2, which is not yet made. Its
+changes are listed below, and their runs are in the run record of the
+repair recovery.
+
+* The write lane's beat read indexes a pair store padded to eight beats
+  (commit bc16c52, review row ER-12), and a bench check in its own file
+  holds the beat index to 0 to 5 (commit bc5d709).
+* The scan chains are stitched again along the clock tree, clock nets keep
+  to M5 and above, the hold margin of the tree's repair is 8 ps, and the
+  top's timing is repaired on its extracted routed layout, not on the
+  global routes (commits bc6a67d to 53c1ee2, review rows RR-1 to RR-3 and
+  RR-6). The base top holds 2,235 hold buffers and 2,356 slew buffers.
+* The ECO's repair stage routes the nets of the cells that its
+  legalization moves again (review row ER-14).
+* The hand-off SDCs stand alone, and ``check-handoff-sdc`` reads them with
+  the hand-off views alone (review row RR-5).
+* Both whole flows prove the routed netlist, and the top's proof is under
+  ``golden_x: free`` again.
