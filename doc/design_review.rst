@@ -661,3 +661,15 @@ layouts of this section are those of commit 53c1ee2.
        (``equiv-routed-LEVEL``), and the top's proof is back under
        ``free``.
      - equiv-routed-mci_top, signoff equiv
+   * - RR-7
+     - Rebuilt on the new base, the ECO revision misses setup at SS by
+       83 ps at ``wr_wdata`` and 53 ps from ``wr_awready`` at sign-off.
+       The base's write output registers are now SDFHx1 in RVT (206 of
+       240), where release 1.1 had most of them in SLVT or larger, and the
+       ECO may not change registers, since its clock network must equal
+       the base's.
+     - high
+     - Open. Two trials on the base's repairs with tighter write channel
+       budgets did not help (run record of the repair recovery). The ECO
+       keeps its 6 % cap (1.24 %), its clock network and its proof.
+     - signoff slack of mci_top-eco

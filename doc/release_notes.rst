@@ -190,3 +190,6 @@ repair recovery.
   the hand-off views alone (review row RR-5).
 * Both whole flows prove the routed netlist, and the top's proof is under
   ``golden_x: free`` again.
+
+The ECO revision rebuilt on the new base misses setup at SS by 83 ps on
+the moved write channel (review row RR-7), so release 1.2 waits for it.
