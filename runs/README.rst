@@ -51,7 +51,7 @@ in the last column.
    partition release 1.1  GDS           +44.2       0            +9.1      2 edges     0      22,885 die       release_1_1.rst
    base top release 1.1   GDS           +30.3       0            +7.7      73 edges    0      159,521 die      release_1_1.rst
    ECO top release 1.1    GDS           +21.1       0            +5.6      21 edges    0      159,521 die      release_1_1.rst
-   partition, repaired    GDS           +43.0       0            +9.3      1 edge      n/a    22,885 die       repair_recovery.rst
+   partition, repaired    GDS           +43.0       0            +9.3      1 edge      0      22,885 die       repair_recovery.rst
    base top, repaired     GDS           +13.5       0            +3.9      126 edges   0      159,521 die      repair_recovery.rst
    ECO on repaired base   GDS           -82.8       -2,328       +3.6      29 edges    n/a    159,521 die      repair_recovery.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================

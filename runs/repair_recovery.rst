@@ -159,14 +159,15 @@ none, because the new partition's GDS had no whole run of its own.
 
 The partition changed less: 3,009 -> 1,999 hold buffers, 38,425 -> 37,029
 own instances, 2 -> 1 edge over the reserve, and in a sign-off run of the
-slack, electrical and parasitics checks (run ``repair_part_slack``) setup
-+43.0 ps and hold +9.3 ps, against +44.2 and +9.1 in release 1.1.
+slack, electrical and parasitics checks (run ``repair_part_slack``) and a
+whole run after it (run ``repair_part``, SIGNOFF PASS) setup +43.0 ps and
+hold +9.3 ps, against +44.2 and +9.1 in release 1.1.
 
 5 Sign-off runs
 ===============
 
-Three sign-off runs were made on the layouts of commit 53c1ee2, one at a
-time apart from the ECO's, which ran beside the base's.
+Four sign-off runs were made on the layouts of commit 53c1ee2, the whole
+ones one at a time, the ECO's beside the base's.
 
 .. table:: Sign-off runs of commit 53c1ee2
 
@@ -176,6 +177,8 @@ time apart from the ECO's, which ran beside the base's.
    ``repair_top``          whole run                  28 checks pass; levels fails
    ``repair_part_slack``   slack, electrical,         pass: setup +43.0 ps, hold
                            parasitics                 +9.3 ps
+   ``repair_part``         whole run, ``--record``    SIGNOFF PASS, 28 checks; setup
+                                                      +43.0 ps, hold +9.3 ps, 132.1 mW
    ``repair_eco_slack``    frozen, slack,             frozen, electrical and parasitics
                            electrical, parasitics     pass; slack fails at SS
    ======================  =========================  =================================
@@ -197,7 +200,10 @@ for a whole run of the partition on the same GDS first:
 
 The run was made with ``--record``, but its figures were not kept in
 ``runs/signoff.csv``: without the partitions its power is not the top's,
-so the record stays that of release 1.1 until the release run. A first
+so the top's record stays that of release 1.1 until the release run. The
+partition's whole run (``repair_part``), made after the top's, brought
+the partition to SIGNOFF PASS, and its figures are the partition's rows
+of ``runs/signoff.csv``. A first
 whole run of an earlier layout was stopped once its equiv check failed
 (section 3, the shared repeater).
 
@@ -242,6 +248,7 @@ and was taken out.
 * The ECO revision misses setup at SS on the moved write channel (section
   5), so it is not signed off on the new base.
 * The hand-off views, manifests and port budgets were not written again
-  for these layouts, and the partition had no whole sign-off run.
+  for these layouts, and the top's whole run was not repeated after the
+  partition's, so its levels check still fails.
 * The release run from a clean checkout (``make signoff
   SIGNOFF_ARGS=--release``) was not made.
