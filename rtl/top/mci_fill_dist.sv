@@ -107,92 +107,135 @@ module mci_fill_dist (
   end
 
   // ---------------------------------------------------------------------------
-  // Skid entries behind fill_rready
+  // Parking entries behind fill_rready
   // ---------------------------------------------------------------------------
 
-  logic [511:0] skid_data [2];
-  logic [2:0]   skid_id   [2];
-  logic         skid_write_ptr;
-  logic         skid_read_ptr;
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
+  localparam int ENTRIES = 8;
 
-  logic         head_from_skid;
+  logic [ENTRIES-1:0]              entry_valid;
+  logic [ENTRIES-1:0][2:0]         entry_id;
+  logic [ENTRIES-1:0][511:0]       entry_data;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [ENTRIES-1:0]              entry_free;
+  logic [ENTRIES-1:0]              entry_ready;
+  logic [ENTRIES-1:0]              entry_pick;
+  logic [3:0]                      entry_count;
+  logic [3:0]                      entry_count_next;
+
+  logic         capture_forward;
+  logic         capture_parked;
   logic         head_valid;
   logic [2:0]   head_id;
   logic [511:0] head_data;
   logic         forward;
-  logic         capture_parked;
 
   logic [2:0]   credit [4];
   logic [3:0]   credit_return;
   logic [3:0]   credit_available;
 
-  assign head_from_skid = (skid_count != 2'd0);
-  assign head_valid     = head_from_skid || capture_valid;
-  assign head_id        = head_from_skid ? skid_id[skid_read_ptr] : capture_id;
-  assign head_data      = head_from_skid ? skid_data[skid_read_ptr] : capture_data;
-  assign forward        = head_valid && credit_available[head_id[2:1]];
-  assign capture_parked = capture_valid && !(forward && !head_from_skid);
+  // Lowest free entry, which takes every captured beat
+  always_comb begin
+    entry_free = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        entry_free    = '0;
+        entry_free[e] = 1'b1;
+      end
+    end
+  end
+
+  // The oldest parked beat whose partition holds a credit goes first, so a
+  // partition without credit keeps its own beats and passes the others.
+  // Beats of one partition keep their order, and with it each ARID's.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_ready[e] = entry_valid[e] && credit_available[entry_id[e][2:1]];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_pick[e] = entry_ready[e];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j != e && entry_ready[j] && older[j][e]) begin
+          entry_pick[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign capture_forward = capture_valid && !(|entry_ready) && credit_available[capture_id[2:1]];
+  assign capture_parked  = capture_valid && !capture_forward;
+
+  // Each entry looks up its slot beside the pick, which keeps the list
+  // multiplexer off the credit path
+  logic [6:0] head_slot;
+
+  always_comb begin
+    head_id   = capture_forward ? capture_id : 3'd0;
+    head_slot = capture_forward ? list_slot[capture_id] : 7'd0;
+    head_data = capture_forward ? capture_data : 512'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_id   = head_id   | ({3{entry_pick[e]}}   & entry_id[e]);
+      head_slot = head_slot | ({7{entry_pick[e]}}   & list_slot[entry_id[e]]);
+      head_data = head_data | ({512{entry_pick[e]}} & entry_data[e]);
+    end
+  end
+
+  assign head_valid = capture_forward || (|entry_pick);
+  assign forward    = head_valid;
 
   for (genvar s = 0; s < 8; s++) begin : g_advance
     assign list_advance[s] = forward && (head_id == s[2:0]);
   end
 
-  // Every valid beat is copied into the free entry, also one that is
-  // forwarded at once. A full skid never has a beat in capture.
-  for (genvar e = 0; e < 2; e++) begin : g_skid
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clock;
-    logic [511:0] entry_data;
-    logic [2:0]   entry_id;
+    logic [511:0] stored_data;
+    logic [2:0]   stored_id;
 
     mci_clock_gate u_gate (
       .clk     (clk),
-      .enable  (capture_valid && (skid_write_ptr == e[0])),
+      .enable  (capture_valid && entry_free[e]),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data <= capture_data;
-      entry_id   <= capture_id;
+      stored_data <= capture_data;
+      stored_id   <= capture_id;
     end
 
-    assign skid_data[e] = entry_data;
-    assign skid_id[e]   = entry_id;
+    assign entry_data[e] = stored_data;
+    assign entry_id[e]   = stored_id;
   end
 
-  always_comb begin
-    skid_count_next = skid_count;
-    if (forward && head_from_skid) begin
-      skid_count_next = skid_count_next - 2'd1;
-    end
-    if (capture_parked) begin
-      skid_count_next = skid_count_next + 2'd1;
+  // Entry i is older than entry j when older[i][j] is set
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (capture_parked && entry_free[e]) begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          older[e][j] <= 1'b0;
+          older[j][e] <= (j != e);
+        end
+      end
     end
   end
+
+  assign entry_count_next = entry_count - 4'(|entry_pick) + 4'(capture_parked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr  <= 1'b0;
-      skid_count     <= 2'd0;
+      entry_valid <= '0;
+      entry_count <= '0;
     end else begin
-      skid_count <= skid_count_next;
-      if (capture_parked) begin
-        skid_write_ptr <= ~skid_write_ptr;
-      end
-      if (forward && head_from_skid) begin
-        skid_read_ptr <= ~skid_read_ptr;
-      end
+      entry_valid <= (entry_valid & ~entry_pick) | (entry_free & {ENTRIES{capture_parked}});
+      entry_count <= entry_count_next;
     end
   end
 
-  // Ready stays high only while the skid can take every beat in flight
+  // Ready stays high only while the entries can take every beat in flight
   logic rready_d;
 
-  assign rready_d = rst_n && ((skid_count_next == 2'd0) ||
-                              (skid_count_next == 2'd1 && !(fill_rvalid && fill_rready)));
+  assign rready_d = rst_n && (fill_rvalid && fill_rready ? entry_count_next <= 4'(ENTRIES - 2)
+                                                          : entry_count_next <= 4'(ENTRIES - 1));
 
   mci_hs_flop u_rready_flop (
     .clk     (clk),
@@ -255,7 +298,7 @@ module mci_fill_dist (
 
   always_ff @(posedge clk) begin
     middle_ref     <= head_id[0];
-    middle_slot    <= list_slot[head_id];
+    middle_slot    <= head_slot;
     middle_data    <= head_data;
     part_fill_ref  <= middle_ref;
     part_fill_slot <= middle_slot;
