@@ -17,7 +17,9 @@ set_clock_uncertainty -hold  8     [get_clocks clk_core]
 # Test controls
 # =============================================================================
 
-# Functional mode keeps the reset bypass muxes on their synchronized path
+# The partition registers rst_core_n once and has no reset bypass, so
+# nothing inside reads scan_mode. It is held at 0, as the top drives it in
+# functional mode.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Shift enable is off in functional mode, so clock gates follow their enables

@@ -17,7 +17,9 @@ set_clock_uncertainty -hold  8   [get_clocks clk_core]
 # Test controls
 # =============================================================================
 
-# Test mode hands every synchronized reset to its port for the whole shift
+# The partition registers rst_core_n once and has no reset bypass, so
+# nothing inside reads scan_mode. It is held at 1, as the top drives it for
+# the whole shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 # =============================================================================
