@@ -69,6 +69,10 @@ module mci_part (
   // Descriptor buffer and fill queue
   // ---------------------------------------------------------------------------
 
+  // One entry a fill credit; the top starts with the same count
+  localparam int FILL_ENTRIES = 6;
+  localparam int FILL_INDEX   = $clog2(FILL_ENTRIES);
+
   logic                  take;
   logic                  head_ready;
   logic [419:0]          head_mesh;
@@ -77,9 +81,9 @@ module mci_part (
   logic [15:0]           written_b;
   logic [1:0][7:0]       write_grant;
   logic [1:0][7:0]       write_pending;
-  logic [1:0][7:0][1:0]  write_entry;
+  logic [1:0][7:0][FILL_INDEX-1:0]  write_entry;
   logic [1:0][7:0][6:0]  write_slot;
-  logic [3:0][7:0][63:0] entry_word;
+  logic [FILL_ENTRIES-1:0][7:0][63:0] entry_word;
   logic                  force_write;
 
   mci_part_desc_buffer u_desc_buffer (
@@ -97,7 +101,9 @@ module mci_part (
     .disp_credit     (disp_credit)
   );
 
-  mci_part_fill_queue u_fill_queue (
+  mci_part_fill_queue #(
+    .ENTRIES (FILL_ENTRIES)
+  ) u_fill_queue (
     .clk           (clk_core),
     .reset         (reset),
     .scan_en       (scan_en),
@@ -186,7 +192,7 @@ module mci_part (
   logic [1:0][7:0]           bank_enable;
   logic [1:0][7:0]           bank_write;
   logic [1:0][7:0][6:0]      bank_address;
-  logic [1:0][7:0][1:0]      bank_entry;
+  logic [1:0][7:0][FILL_INDEX-1:0] bank_entry;
   logic                      read_first;
   logic                      read_replay;
   logic                      read_complete;
@@ -198,7 +204,9 @@ module mci_part (
   logic [7:0]                read_weight;
   logic                      read_last;
 
-  mci_part_issue u_issue (
+  mci_part_issue #(
+    .FILL_ENTRIES (FILL_ENTRIES)
+  ) u_issue (
     .clk             (clk_core),
     .reset           (reset),
     .scan_en         (scan_en),
@@ -240,7 +248,9 @@ module mci_part (
 
   logic [1:0][7:0][63:0] bank_data;
 
-  mci_part_cache u_cache_a (
+  mci_part_cache #(
+    .FILL_ENTRIES (FILL_ENTRIES)
+  ) u_cache_a (
     .clk          (clk_core),
     .bank_enable  (bank_enable[0]),
     .bank_write   (bank_write[0]),
@@ -250,7 +260,9 @@ module mci_part (
     .bank_data    (bank_data[0])
   );
 
-  mci_part_cache u_cache_b (
+  mci_part_cache #(
+    .FILL_ENTRIES (FILL_ENTRIES)
+  ) u_cache_b (
     .clk          (clk_core),
     .bank_enable  (bank_enable[1]),
     .bank_write   (bank_write[1]),

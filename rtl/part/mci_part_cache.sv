@@ -2,13 +2,16 @@
 // mci_part_cache.sv  Tile cache of one reference, eight banks
 // -----------------------------------------------------------------------------
 
-module mci_part_cache (
+module mci_part_cache #(
+  parameter int FILL_ENTRIES = 6,
+  parameter int FILL_INDEX   = $clog2(FILL_ENTRIES)
+) (
   input  logic                  clk,
   input  logic [7:0]            bank_enable,
   input  logic [7:0]            bank_write,
   input  logic [7:0][6:0]       bank_address,
-  input  logic [7:0][1:0]       bank_entry,
-  input  logic [3:0][7:0][63:0] entry_word,
+  input  logic [7:0][FILL_INDEX-1:0] bank_entry,
+  input  logic [FILL_ENTRIES-1:0][7:0][63:0] entry_word,
   output logic [7:0][63:0]      bank_data
 );
 

@@ -1,8 +1,11 @@
 // -----------------------------------------------------------------------------
-// mci_part_fill_queue.sv  Four-beat fill queue and written counts
+// mci_part_fill_queue.sv  Six-beat fill queue and written counts
 // -----------------------------------------------------------------------------
 
-module mci_part_fill_queue (
+module mci_part_fill_queue #(
+  parameter int ENTRIES = 6,
+  parameter int INDEX   = $clog2(ENTRIES)
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -12,9 +15,9 @@ module mci_part_fill_queue (
   input  logic [511:0]          fill_data,
   input  logic [1:0][7:0]       write_grant,
   output logic [1:0][7:0]       write_pending,
-  output logic [1:0][7:0][1:0]  write_entry,
+  output logic [1:0][7:0][INDEX-1:0]  write_entry,
   output logic [1:0][7:0][6:0]  write_slot,
-  output logic [3:0][7:0][63:0] entry_word,
+  output logic [ENTRIES-1:0][7:0][63:0] entry_word,
   output logic                  force_write,
   output logic [15:0]           written_a,
   output logic [15:0]           written_b,
@@ -25,22 +28,22 @@ module mci_part_fill_queue (
   // Entries
   // ---------------------------------------------------------------------------
 
-  logic [3:0]           entry_valid;
-  logic [3:0]           entry_ref;
-  logic [3:0][6:0]      entry_slot;
-  logic [3:0][7:0]      entry_pending;
-  logic [3:0][3:0]      older;
-  logic [3:0]           load;
-  logic [3:0]           done;
-  logic [3:0][7:0]      word_written;
+  logic [ENTRIES-1:0]              entry_valid;
+  logic [ENTRIES-1:0]              entry_ref;
+  logic [ENTRIES-1:0][6:0]         entry_slot;
+  logic [ENTRIES-1:0][7:0]         entry_pending;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [ENTRIES-1:0]              load;
+  logic [ENTRIES-1:0]              done;
+  logic [ENTRIES-1:0][7:0]         word_written;
   logic [511:0]         bank_order;
 
   // Lowest free entry
   always_comb begin
-    load = 4'b0000;
-    for (int e = 3; e >= 0; e--) begin
+    load = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (!entry_valid[e]) begin
-        load    = 4'b0000;
+        load    = '0;
         load[e] = fill_valid;
       end
     end
@@ -49,7 +52,7 @@ module mci_part_fill_queue (
   // Word m of a beat goes to bank {y[0] ^ m[2], m[1:0]}, so odd rows swap halves
   assign bank_order = fill_slot[0] ? {fill_data[255:0], fill_data[511:256]} : fill_data;
 
-  for (genvar e = 0; e < 4; e++) begin : gen_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic entry_clk;
 
     mci_clock_gate u_gate_entry (
@@ -86,7 +89,7 @@ module mci_part_fill_queue (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 4'b0000;
+      entry_valid <= '0;
     end else begin
       entry_valid <= load | (entry_valid & ~done);
     end
@@ -94,9 +97,9 @@ module mci_part_fill_queue (
 
   // Entry i is older than entry j when older[i][j] is set
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (load[e]) begin
-        for (int j = 0; j < 4; j++) begin
+        for (int j = 0; j < ENTRIES; j++) begin
           older[e][j] <= 1'b0;
           older[j][e] <= (j != e);
         end
@@ -108,32 +111,34 @@ module mci_part_fill_queue (
   // Oldest pending word for each bank
   // ---------------------------------------------------------------------------
 
-  logic [3:0][1:0][7:0] hit;
-  logic [3:0][1:0][7:0] pick;
+  logic [ENTRIES-1:0][1:0][7:0] hit;
+  logic [ENTRIES-1:0][1:0][7:0] pick;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int b = 0; b < 8; b++) begin
-        for (int e = 0; e < 4; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
           hit[e][r][b] = entry_valid[e] && entry_ref[e] == 1'(r) && entry_pending[e][b];
         end
-        for (int e = 0; e < 4; e++) begin
+        write_pending[r][b] = 1'b0;
+        write_entry[r][b]   = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
           pick[e][r][b] = hit[e][r][b];
-          for (int j = 0; j < 4; j++) begin
+          for (int j = 0; j < ENTRIES; j++) begin
             if (j != e && hit[j][r][b] && older[j][e]) begin
               pick[e][r][b] = 1'b0;
             end
           end
+          write_pending[r][b] = write_pending[r][b] | hit[e][r][b];
+          write_entry[r][b]   = write_entry[r][b] | ({INDEX{pick[e][r][b]}} & INDEX'(e));
         end
-        write_pending[r][b] = |{hit[3][r][b], hit[2][r][b], hit[1][r][b], hit[0][r][b]};
-        write_entry[r][b]   = {pick[3][r][b] | pick[2][r][b], pick[3][r][b] | pick[1][r][b]};
-        write_slot[r][b]    = entry_slot[write_entry[r][b]];
+        write_slot[r][b] = entry_slot[write_entry[r][b]];
       end
     end
   end
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       for (int b = 0; b < 8; b++) begin
         word_written[e][b] = write_grant[entry_ref[e]][b] && pick[e][entry_ref[e]][b];
       end
@@ -147,12 +152,12 @@ module mci_part_fill_queue (
   // Written counts and credits
   // ---------------------------------------------------------------------------
 
-  logic [3:0] done_a;
-  logic [3:0] done_b;
-  logic [2:0] done_a_count;
-  logic [2:0] done_b_count;
-  logic [3:0] owed;
-  logic [3:0] backlog;
+  logic [ENTRIES-1:0] done_a;
+  logic [ENTRIES-1:0] done_b;
+  logic [3:0]         done_a_count;
+  logic [3:0]         done_b_count;
+  logic [4:0]         owed;
+  logic [4:0]         backlog;
   logic       sent_ahead;
   logic       send;
 
@@ -161,8 +166,8 @@ module mci_part_fill_queue (
   // trail by a cycle, which only delays a descriptor start.
   always_ff @(posedge clk) begin
     if (reset) begin
-      done_a <= 4'b0000;
-      done_b <= 4'b0000;
+      done_a <= '0;
+      done_b <= '0;
     end else begin
       done_a <= done & ~entry_ref;
       done_b <= done & entry_ref;
@@ -170,11 +175,11 @@ module mci_part_fill_queue (
   end
 
   always_comb begin
-    done_a_count = 3'd0;
-    done_b_count = 3'd0;
-    for (int e = 0; e < 4; e++) begin
-      done_a_count = done_a_count + 3'(done_a[e]);
-      done_b_count = done_b_count + 3'(done_b[e]);
+    done_a_count = 4'd0;
+    done_b_count = 4'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      done_a_count = done_a_count + 4'(done_a[e]);
+      done_b_count = done_b_count + 4'(done_b[e]);
     end
   end
 
@@ -190,17 +195,17 @@ module mci_part_fill_queue (
 
   // A credit leaves in the cycle after its beat finishes. One sent ahead of
   // the registered count is taken off again when the count arrives.
-  assign backlog = owed + 4'(done_a_count) + 4'(done_b_count) - 4'(sent_ahead);
-  assign send    = (backlog != 4'd0) || (|done);
+  assign backlog = owed + 5'(done_a_count) + 5'(done_b_count) - 5'(sent_ahead);
+  assign send    = (backlog != 5'd0) || (|done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      owed        <= 4'd0;
+      owed        <= 5'd0;
       sent_ahead  <= 1'b0;
       fill_credit <= 1'b0;
     end else begin
-      owed        <= backlog - 4'(backlog != 4'd0);
-      sent_ahead  <= (backlog == 4'd0) && (|done);
+      owed        <= backlog - 5'(backlog != 5'd0);
+      sent_ahead  <= (backlog == 5'd0) && (|done);
       fill_credit <= send;
     end
   end

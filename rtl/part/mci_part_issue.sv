@@ -2,7 +2,10 @@
 // mci_part_issue.sv  A1 conflict check and bank requests
 // -----------------------------------------------------------------------------
 
-module mci_part_issue (
+module mci_part_issue #(
+  parameter int FILL_ENTRIES = 6,
+  parameter int FILL_INDEX   = $clog2(FILL_ENTRIES)
+) (
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      scan_en,
@@ -18,14 +21,14 @@ module mci_part_issue (
   input  logic                      result_credit,
   input  logic                      force_write,
   input  logic [1:0][7:0]           write_pending,
-  input  logic [1:0][7:0][1:0]      write_entry,
+  input  logic [1:0][7:0][FILL_INDEX-1:0] write_entry,
   input  logic [1:0][7:0][6:0]      write_slot,
   output logic                      pop,
   output logic [1:0][7:0]           write_grant,
   output logic [1:0][7:0]           bank_enable,
   output logic [1:0][7:0]           bank_write,
   output logic [1:0][7:0][6:0]      bank_address,
-  output logic [1:0][7:0][1:0]      bank_entry,
+  output logic [1:0][7:0][FILL_INDEX-1:0] bank_entry,
   output logic                      read_first,
   output logic                      read_replay,
   output logic                      read_complete,

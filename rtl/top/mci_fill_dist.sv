@@ -107,10 +107,11 @@ module mci_fill_dist (
   end
 
   // ---------------------------------------------------------------------------
-  // Parking entries behind fill_rready
+  // Skid entries behind fill_rready
   // ---------------------------------------------------------------------------
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 2;
+  localparam int COUNT   = $clog2(ENTRIES + 1);
 
   logic [ENTRIES-1:0]              entry_valid;
   logic [ENTRIES-1:0][2:0]         entry_id;
@@ -119,8 +120,8 @@ module mci_fill_dist (
   logic [ENTRIES-1:0]              entry_free;
   logic [ENTRIES-1:0]              entry_ready;
   logic [ENTRIES-1:0]              entry_pick;
-  logic [3:0]                      entry_count;
-  logic [3:0]                      entry_count_next;
+  logic [COUNT-1:0]                entry_count;
+  logic [COUNT-1:0]                entry_count_next;
 
   logic         capture_forward;
   logic         capture_parked;
@@ -144,9 +145,9 @@ module mci_fill_dist (
     end
   end
 
-  // The oldest parked beat whose partition holds a credit goes first, so a
-  // partition without credit keeps its own beats and passes the others.
-  // Beats of one partition keep their order, and with it each ARID's.
+  // The oldest waiting beat whose partition holds a credit goes first, so a
+  // beat without credit waits in its entry while beats of other partitions
+  // pass it. Beats of one partition keep their order, and with it each ARID's.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_ready[e] = entry_valid[e] && credit_available[entry_id[e][2:1]];
@@ -212,14 +213,16 @@ module mci_fill_dist (
     for (int e = 0; e < ENTRIES; e++) begin
       if (capture_parked && entry_free[e]) begin
         for (int j = 0; j < ENTRIES; j++) begin
-          older[e][j] <= 1'b0;
-          older[j][e] <= (j != e);
+          if (j != e) begin
+            older[e][j] <= 1'b0;
+            older[j][e] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  assign entry_count_next = entry_count - 4'(|entry_pick) + 4'(capture_parked);
+  assign entry_count_next = entry_count - COUNT'(|entry_pick) + COUNT'(capture_parked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,8 +237,8 @@ module mci_fill_dist (
   // Ready stays high only while the entries can take every beat in flight
   logic rready_d;
 
-  assign rready_d = rst_n && (fill_rvalid && fill_rready ? entry_count_next <= 4'(ENTRIES - 2)
-                                                          : entry_count_next <= 4'(ENTRIES - 1));
+  assign rready_d = rst_n && (fill_rvalid && fill_rready ? entry_count_next <= COUNT'(ENTRIES - 2)
+                                                          : entry_count_next <= COUNT'(ENTRIES - 1));
 
   mci_hs_flop u_rready_flop (
     .clk     (clk),
@@ -259,7 +262,7 @@ module mci_fill_dist (
   end
 
   // A returning credit is spent in the cycle it arrives, which takes a cycle
-  // off the loop through the partition's four-beat queue.
+  // off the loop through the partition's six-beat queue.
   for (genvar p = 0; p < 4; p++) begin : g_credit
     logic spend;
 
@@ -268,7 +271,7 @@ module mci_fill_dist (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[p] <= 3'd4;
+        credit[p] <= 3'd6;
       end else if (spend && !credit_return[p]) begin
         credit[p] <= credit[p] - 3'd1;
       end else if (credit_return[p] && !spend) begin
