@@ -80,11 +80,12 @@ completes normally.
 Before ``rst_core_n`` is asserted alone, software must bring the AXI
 interfaces to rest as follows.
 
-1. Write 1 to ``CTRL.STOP``. No new read request and no new write address
-   is issued from then on.
-2. Poll ``STATUS.IDLE`` until it reads 1. The macro still sends both data
-   beats of every row whose address was sent, and takes every R beat and B
-   response, so ``IDLE`` rises within the memory's latency.
+1. Write 1 to ``CTRL.STOP``. While ``STOP`` is 1, no new read request is
+   issued and no new row starts. A row that started before sends its
+   address, which can follow the ``STOP`` write, and both data beats.
+2. Poll ``STATUS.IDLE`` until it reads 1. The macro still finishes every
+   row that started, and takes every R beat and B response, so ``IDLE``
+   rises within the memory's latency.
 3. Assert ``rst_core_n`` for at least its minimum length.
 
 After the reset the frame in progress is lost and a new frame must be

@@ -137,7 +137,8 @@ first, one node a beat. The node input counts rows and columns itself.
 ``node_tlast`` and ``node_tuser`` are checked against that count, and every
 beat whose flags disagree increments ``ERROR_COUNT``; the node is still
 stored at the counted position. Beats are accepted only while a frame runs
-(``STATUS.BUSY``) and the node store has room for the row (section 8.1).
+(``STATUS.BUSY``) and still needs nodes, and the node store has room for the
+row (section 8.1).
 
 .. table:: Node word
 
@@ -204,13 +205,14 @@ Each write is one row of 16 pixels of a 16 x 16 block, 64 bytes at
 ``OUT_BASE + y * OUT_STRIDE + 4 * x``, where (x, y) is the row's first
 pixel. AWSIZE, AWBURST, WSTRB and the IDs keep their AXI defaults (32 bytes,
 INCR, all bytes, ID 0). Beat 0 holds pixels x to x + 7 and beat 1 pixels
-x + 8 to x + 15. A row's address may be sent before, with or after its data,
-as AXI allows; the block sends the address no later than the first beat.
-Rows of one block leave in order; rows of different partitions interleave
-in any order, and the memory must accept that. ``wr_awready`` and
-``wr_wready`` drive the load enables of their output registers directly; a
-skid entry behind each channel's output registers keeps them from the logic
-behind (a register slice).
+x + 8 to x + 15. A row's address may be sent before, with or after its data.
+While the address channel is held off, the data can run one row ahead of
+the addresses, as AXI allows. Rows of one partition leave in descriptor
+order, so the rows of one block leave in order. Rows of different
+partitions interleave in any order, and the memory must accept that.
+``wr_awready`` and ``wr_wready`` drive the load enables of their output
+registers directly; a skid entry behind each channel's output registers
+keeps them from the logic behind (a register slice).
 The ``rst_core_n`` reset is also the reset of this interface and of the
 fill read interface at the interconnect.
 
@@ -385,42 +387,50 @@ trip grows by four ``clk_fab`` cycles.
 ===========
 
 The APB registers are 32 bits wide. Configuration registers sit in
-``clk_apb`` and answer with one wait state. Core-side registers
-(``CTRL.START``, ``STATUS`` and the counters) are reached through a
-handshake into ``clk_core``, which adds wait states, about 3 ``clk_apb``
-cycles. While ``rst_core_n`` is asserted (as seen through its synchronizer
-in ``clk_apb``), a core-side access completes after one wait state with
+``clk_apb`` and answer with one wait state. Core-side accesses (a
+``STATUS`` or counter read, and a ``CTRL`` write with ``START`` at 1) are
+reached through a handshake into ``clk_core``, which adds wait states. At
+the rated clocks a ``STATUS`` or counter read has 4 wait states and a
+``START`` write 5. A slower ``clk_core`` adds wait states. While
+``rst_core_n`` is asserted (as seen through its synchronizer in
+``clk_apb``), a core-side access completes after one wait state with
 ``apb_pslverr``, and a core-side access in progress is abandoned with
-``apb_pslverr``. An access to an unmapped address completes with
-``apb_pslverr`` and changes nothing. A write to a read-only register
-completes without error and changes nothing. Reserved bits read as 0.
+``apb_pslverr``. A write to ``STATUS`` or a counter is an APB-side access
+and completes without error, also during a core reset. It changes nothing.
+An access to an unmapped address completes with ``apb_pslverr`` and
+changes nothing. Reserved bits read as 0.
+
+The register map follows. A ``CTRL`` read and a ``CTRL`` write with
+``START`` at 0 are configuration accesses.
 
 .. table:: Register map
 
-   ========  ================  ======  =====  ===============================================
-   Offset    Name              Access  Side   Fields
-   ========  ================  ======  =====  ===============================================
-   0x000     ``CTRL``          RW      both   [0] ``START``, write 1 to start a frame, reads 0;
-                                              [1] ``STOP``, 1 halts new AXI requests
-   0x004     ``STATUS``        RO      core   [0] ``BUSY``, [1] ``IDLE``, [2] ``DONE``
-   0x008     ``FRAME_SIZE``    RW      APB    [12:0] width W, [28:16] height H
-   0x00C     ``PHASE``         RW      APB    [7:0] phase t in 1/256
-   0x010     ``REF_A_BASE``    RW      APB    [31:6] base of frame A, bits 5:0 read 0
-   0x014     ``REF_A_STRIDE``  RW      APB    [23:6] row pitch of A in bytes
-   0x018     ``REF_B_BASE``    RW      APB    [31:6] base of frame B
-   0x01C     ``REF_B_STRIDE``  RW      APB    [23:6] row pitch of B
-   0x020     ``OUT_BASE``      RW      APB    [31:6] base of the output frame
-   0x024     ``OUT_STRIDE``    RW      APB    [23:6] row pitch of the output
-   0x028     ``CLAMP_COUNT``   RO      core   cells whose corner spread was clamped
-   0x02C     ``BAND_COUNT``    RO      core   cells sent as one-row bands
-   0x030     ``ERROR_COUNT``   RO      core   AXI error responses and node flag mismatches
-   0x034     ``FRAME_COUNT``   RO      core   frames completed since reset
-   ========  ================  ======  =====  ===============================================
+   ========  ================  ======  ===================  ===============================================
+   Offset    Name              Access  Side                 Fields
+   ========  ================  ======  ===================  ===============================================
+   0x000     ``CTRL``          RW      APB; core for a      [0] ``START``, write 1 to start a frame, reads 0;
+                                       write with           [1] ``STOP``, 1 halts new read requests and
+                                       ``START`` at 1       new rows
+   0x004     ``STATUS``        RO      core                 [0] ``BUSY``, [1] ``IDLE``, [2] ``DONE``
+   0x008     ``FRAME_SIZE``    RW      APB                  [12:0] width W, [28:16] height H
+   0x00C     ``PHASE``         RW      APB                  [7:0] phase t in 1/256
+   0x010     ``REF_A_BASE``    RW      APB                  [31:6] base of frame A, bits 5:0 read 0
+   0x014     ``REF_A_STRIDE``  RW      APB                  [23:6] row pitch of A in bytes
+   0x018     ``REF_B_BASE``    RW      APB                  [31:6] base of frame B
+   0x01C     ``REF_B_STRIDE``  RW      APB                  [23:6] row pitch of B
+   0x020     ``OUT_BASE``      RW      APB                  [31:6] base of the output frame
+   0x024     ``OUT_STRIDE``    RW      APB                  [23:6] row pitch of the output
+   0x028     ``CLAMP_COUNT``   RO      core                 cells whose corner spread was clamped
+   0x02C     ``BAND_COUNT``    RO      core                 cells sent as one-row bands
+   0x030     ``ERROR_COUNT``   RO      core                 AXI error responses and node flag mismatches
+   0x034     ``FRAME_COUNT``   RO      core                 frames completed since reset
+   ========  ================  ======  ===================  ===============================================
 
-All registers reset to 0. W must be a multiple of 64 from 64 to 7680 and H a
+All registers reset to 0, except ``STATUS.IDLE``, which reads 1 once the
+core is out of reset. W must be a multiple of 64 from 64 to 7680 and H a
 multiple of 16 from 16 to 4320; other values give undefined output but the
-block still completes the frame. The counters wrap at 2^32 and clear only
-with ``rst_core_n``.
+block still completes the frame, and how many node beats it takes is free.
+The counters wrap at 2^32 and clear only with ``rst_core_n``.
 
 7.1 Start
 ---------
@@ -436,25 +446,28 @@ cancels the start and never runs a partly cleared copy. A start while
 ``BUSY`` is 1, or while the core is in reset, completes with
 ``apb_pslverr`` and starts nothing, but the ``STOP`` bit of the same write
 still takes effect. Writing ``STOP`` with ``START`` in one write applies
-``STOP`` first.
+``STOP`` first. With a slow ``clk_apb`` a short frame can end before its
+``START`` write completes.
 
 7.2 Status
 ----------
 
 ``BUSY`` is 1 from the start until the last write response of the frame.
 ``DONE`` is set then, and ``FRAME_COUNT`` increments. ``IDLE`` is 1 when no
-read is outstanding, no write burst is open and no write response is
-outstanding. A ``STATUS`` or counter read returns a snapshot taken in
-``clk_core`` during the access.
+read request or write address is presented or outstanding, no write burst
+is open and no write response is outstanding. A ``STATUS`` or counter read
+returns a snapshot taken in ``clk_core`` during the access.
 
 7.3 Stop and idle
 -----------------
 
-While ``STOP`` is 1, no new read request and no new write address is
-issued. A row whose address was sent still sends both data beats, every R
-beat is still taken and every B response is still taken. ``IDLE`` then
-rises within the memory's latency. Software stops, waits for ``IDLE``, and
-may then assert ``rst_core_n`` alone without the interconnect. Clearing
+While ``STOP`` is 1, no new read request is issued and no new row starts.
+A row that started before sends its address, which can follow the ``STOP``
+write, and both data beats. Every R beat and every B response is still
+taken. ``STOP`` takes effect at most four ``clk_core`` cycles after the
+``clk_apb`` edge that ends its write's decode cycle. ``IDLE`` then rises
+within the memory's latency. Software stops, waits for ``IDLE``, and may
+then assert ``rst_core_n`` alone without the interconnect. Clearing
 ``STOP`` resumes the frame where it stopped.
 
 8 Shared resources and ordering
@@ -603,8 +616,8 @@ for the next cell's lines while the cell is read.
 * A cell whose boxes fit in both references is sent as one descriptor with
   rows 0 to 15.
 * Otherwise it is sent as 16 one-row bands, each with its own lines, fences
-  and descriptor, if every band's box fits in both references.
-  ``BAND_COUNT`` increments.
+  and descriptor, if every band's box fits in both references. The 16 bands
+  of a cell go out in row order, row 0 first. ``BAND_COUNT`` increments.
 * Otherwise, in each reference whose cell box does not fit, the corner
   spread is clamped: each of N10, N01 and N11 is replaced by N00 plus its
   offset from N00, limited to -960 to 960 in x (15 pixels) and -704 to 704
