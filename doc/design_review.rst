@@ -673,3 +673,54 @@ layouts of this section are those of commit 53c1ee2.
        budgets did not help (run record of the repair recovery). The ECO
        keeps its 6 % cap (1.24 %), its clock network and its proof.
      - signoff slack of mci_top-eco
+
+9 Fill and constraint review
+============================
+
+The findings below come from the bench run with a read memory that has a
+latency per request, from the list of scripts that ``make signoff`` runs
+and from the partition's delivered SDCs.
+
+.. list-table:: Fill and constraint review
+   :header-rows: 1
+   :widths: 8 40 8 32 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The workload with a read memory that returns, among the due beats
+       of different ARIDs, the one that fell due first. Runs of one ARID
+       then return back to back. A partition that had spent its four fill
+       credits held its beat at the head of fill distribution, the
+       two-entry skid filled and ``fill_rready`` fell for all four
+       partitions. The workload gave 1.297 against the target of 1.5, and
+       ten more meshes 1.193 to 1.423.
+     - high
+     - Six fill credits and a six-beat fill queue in each partition
+       (specification, sections 4.3 and 7), and the skid entries let the
+       beats of other partitions pass one without credit (section 3.4).
+       The workload gives 1.598 in the due-first order and 1.612 in the
+       random one. An eight-entry skid at the top alone gave 1.551, but
+       took the top's synthesized cells to 59,258, over the size bar of
+       54,000.
+     - tb workload, workload_random, throughput
+   * - FR-2
+     - The four-state run in which no control output may be unknown after
+       reset (``tb-xcheck``) was not among the scripts of ``make
+       signoff``, so no release run included it.
+     - medium
+     - It runs in ``signoff-scripts``, and ``test-xcheck`` shows it
+       failing on handshake flops that neither reset nor load.
+     - tb-xcheck, test-xcheck
+   * - FR-3
+     - The partition's functional and shift SDCs, both handed off,
+       described reset bypass muxes and synchronized resets that the
+       partition does not have.
+     - low
+     - The comments say that the partition registers ``rst_core_n`` once,
+       has no bypass and that nothing inside reads ``scan_mode``. The
+       case analyses stay.
+     - none (comments)

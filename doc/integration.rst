@@ -124,14 +124,18 @@ IDs ({partition, reference}). At most 128 reads of one ID are outstanding,
 time. The write master sends each 16-pixel row as one burst of two 256-bit
 beats with ID 0, and rows of different partitions interleave.
 
-The sustained throughput was measured with 80 ``clk_core`` cycles of read
-latency plus up to 16 cycles of jitter, beats returned in order within an
-ID and at most one read beat a cycle. On that workload the read port is
-busy 84 % of cycles (about 60 GB/s) and the output is about 6 pixels a
-cycle (about 27 GB/s). The figure is marginal. The workload gives 1.516
-pixels per cycle per partition against the target of 1.5, and four other
-meshes give 1.490 to 1.494. A longer read latency or a lower read rate than
-modelled can lower it. The 8K output at 120 frames needs 0.9.
+The sustained throughput is measured on the workload case
+(``tests/cases/workload``) with 80 ``clk_core`` cycles of read latency plus
+up to 16 cycles of jitter for each request, beats returned in order within
+an ID and at most one read beat a cycle. Among the due beats of different
+IDs the memory returns the one that fell due first. Counted from the first
+read request to the last write response, the read port is busy 89 % of
+cycles (about 64 GB/s) and the output is about 6.4 pixels a cycle (about
+29 GB/s). The workload gives 1.598 pixels per cycle per partition against
+the target of 1.5, and six other meshes of its size give 1.572 to 1.608.
+With beats picked at random among the due IDs it gives 1.612. A longer read
+latency or a lower read rate than modelled can lower it. The 8K output at
+120 frames needs 0.9.
 
 7 Port budgets
 ==============

@@ -298,7 +298,7 @@ partition input goes into a flop. All are in ``clk_core``.
 
 A fill beat carries one line of 16 texels, columns 16c to 16c + 15 of one
 row y of one reference. Its line slot is {c[1:0], y[4:0]}. The partition
-holds a queue of four beats. The top starts with four fill credits for each
+holds a queue of six beats. The top starts with six fill credits for each
 partition, spends one for each beat sent and gets one back for each
 ``fill_credit`` pulse, which the partition sends when every word of a beat
 is in its bank. The top never sends a beat without a credit.

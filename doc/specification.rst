@@ -59,13 +59,13 @@ synthesized sizes.
    ===========  ============  ==================================  =============  ================  ==========  ========
    Level        Module        Limits                              Cells planned  Cells, synthesis  Signals     IR share
    ===========  ============  ==================================  =============  ================  ==========  ========
-   partition    ``mci_part``  ``signoff/mci_part.limits.toml``    28,000         32,262            M1 to M6    0.5 %
+   partition    ``mci_part``  ``signoff/mci_part.limits.toml``    28,000         33,793            M1 to M6    0.5 %
    top          ``mci_top``   ``signoff/mci_top.limits.toml``     46,500 own     46,495 own        M1 to M7    2.5 %
    ===========  ============  ==================================  =============  ================  ==========  ========
 
-The partition synthesized to 28,137 cells at full size, and to 32,262 cells
-with 7,297 registers (6,201 before) after the throughput changes of
-section 9, mostly for the two added 512-bit fill queue entries. The top's
+The partition synthesized to 28,137 cells at full size, and to 33,793 cells
+with 8,394 registers (6,201 before) after the throughput changes of
+section 9, mostly for the four added 512-bit fill queue entries. The top's
 own logic synthesized to 46,495 cells with 14,826 registers at its first
 synthesis, before its result FIFOs grew to 24 pairs.
 
@@ -286,12 +286,15 @@ first row, length) and steps through the head run for each beat of that
 ARID, which gives the beat's line slot. A run is 1 to 32 lines, so at most
 128 reads of one ARID are outstanding. The beat goes out on the fill
 broadcast with a valid for its partition, which must hold a fill credit.
-The top starts with four credits per partition and can spend a credit in
-the cycle in which it returns. While the partition at the head has no
-credit, ``fill_rready`` is held low and a two-entry skid absorbs the beats
-already under way, so one partition without credit holds up the read data
-of all four. The broadcast runs along the strip's south edge with one
-register stage at its middle. Lists drain without waiting for any
+The top starts with six credits per partition and can spend a credit in
+the cycle in which it returns. Every captured beat is also written into a
+free one of two skid entries. In each cycle the oldest waiting beat whose
+partition holds a credit goes out, so a beat without credit waits in its
+entry while the beats of other partitions pass it, and the beats of one
+partition, and so of one ARID, keep their order. ``fill_rready`` is held
+low whenever the free entries could not take every beat already under way.
+The broadcast runs along the strip's south edge with one register stage at
+its middle. Lists drain without waiting for any
 descriptor, so a full list delays only its own engine.
 
 3.5 Dispatch
@@ -446,7 +449,7 @@ registered hold is set in every cycle in which the skid is occupied.
 4.3 Fill queue and bank arbitration
 -----------------------------------
 
-Each partition holds a fill queue of four beats, matching its four fill
+Each partition holds a fill queue of six beats, matching its six fill
 credits. A beat loads into the lowest free entry, and an age matrix records
 which entries are older. The bank request registers drive the SRAMs in M0,
 and in every cycle a fill word is written only into a bank that has no read
@@ -454,7 +457,7 @@ in that cycle. For each bank and reference, the oldest entry with a word
 pending for that bank writes first. So the beats of one reference complete
 in arrival order, which the fence rule of section 6 depends on.
 
-A forced write happens only when all four entries wait. A1 then issues no
+A forced write happens only when all six entries wait. A1 then issues no
 read in that cycle and holds its pair, whatever the pair reads, so the
 decision does not wait for the footprint compare. Every bank is free for
 the queue, the oldest entry writes all its remaining words and leaves the
@@ -593,7 +596,7 @@ derived in the paragraphs that follow.
    ==========  =======  =====================  ==========================================
    Link        Credits  Storage                Returned
    ==========  =======  =====================  ==========================================
-   fill        4        4-beat queue           when the beat's last word is written
+   fill        6        6-beat queue           when the beat's last word is written
    dispatch    2        2 descriptors, and 2   when a descriptor starts
                         slots at the top
    result      24       24-pair FIFO           when the top takes the pair out
@@ -602,11 +605,14 @@ derived in the paragraphs that follow.
 **Fill.** A fill credit returns about 7 cycles after it is spent (broadcast
 middle and output registers, partition input register, queue entry, word
 write, credit flop and the top's input register), and the top spends it in
-the cycle in which it returns. With two credits a partition was capped near
-2 / 7 = 0.29 beats a cycle. Lines arrive in bursts, and a partition without
-credit holds ``fill_rready`` low for all four, which the workload run showed
-for 9,412 cycles. Four credits raise the cap to about 0.57 beats a cycle.
-Each further queue entry costs about 530 flops.
+the cycle in which it returns, so c credits cap a partition near c / 7
+beats a cycle. When one request of an ARID draws a long latency, the later
+requests of that ARID fall due behind it and return back to back, so a
+partition must take runs near the read port's rate of one beat a cycle. On
+the workload run (section 9), four, five, six and eight credits gave 1.318,
+1.505, 1.598 and 1.620 pixels per cycle per partition. Six credits cap a
+partition near 0.86 beats a cycle and keep 6 % above the target. Each queue
+entry costs about 530 flops.
 
 **Dispatch.** When a descriptor starts, its credit reaches the top in 2
 cycles and the next descriptor's 8 flits arrive in about 10 more, so about
@@ -661,44 +667,57 @@ is 1.5 per partition, 6 for the design, on the sustained workload, against
 0.9 needed for 8K at 120 frames.
 
 The workload run prints ``FIGURE partition_pixels_per_cycle N``, the output
-pixels per partition per cycle from the first dispatched cell to the last
-write response, which the top's limits hold to at least 1.5. Its case is a
-frame of 1024 x 64 pixels, 256 cells, at ``PHASE`` 96. The testbench models
-80 ``clk_core`` cycles of read latency plus up to 16 of jitter, in order
-within an ARID, and one read beat a cycle.
+pixels per partition per cycle from the first read request to the last
+write response, which the top's limits hold to at least 1.5. Its case is
+``tests/cases/workload``, a frame of 1024 x 64 pixels, 256 cells, at
+``PHASE`` 96. The testbench models the read memory with 80 ``clk_core``
+cycles of latency plus up to 16 of jitter for each request, in order within
+an ARID, and one read beat a cycle. Among the due beats of different ARIDs
+the memory returns the one that fell due first. The run
+``workload_random`` picks among them at random and prints its figure as
+``partition_pixels_per_cycle_random``.
 
 9.1 Measured throughput
 -----------------------
 
-The first workload run gave 0.830. Each change below was measured with the
-same run, and the table gives the figure after it.
+The table gives the figures of the RTL as it stands, from ``make
+tb-verilator`` and ``make throughput``. The ten further meshes have the
+workload's size and come from ``model/gen_cases.py --sized``.
 
-.. table:: Workload run, pixels per cycle per partition
+.. table:: Sustained figures, pixels per cycle per partition
 
-   ========================================================  ======
-   Design state                                              Figure
-   ========================================================  ======
-   first complete RTL (two fill credits, 16 result credits)  0.830
-   four fill credits, spent in the cycle they return         1.242
-   eight prefetch engines, two dispatch slots per partition  1.288
-   24 result credits and 24-pair result FIFOs                1.349
-   timing fix                                                1.346
-   box over the corner pixels                                1.467
-   columns from the highest, free rows first, urgency rule   1.516
-   ========================================================  ======
+   ============================================  ============  ============
+   Run                                           Memory order  Figure
+   ============================================  ============  ============
+   workload                                      due first     1.598
+   workload_random                               random        1.612
+   six workload meshes (seeds 21 to 26)          due first     1.572 to 1.608
+   two pan meshes (seeds 31 and 32)              due first     1.710, 1.719
+   two meshes with the largest vectors (41, 42)  due first     1.313, 1.305
+   ============================================  ============  ============
 
-The figure of 1.516 meets the target by 1 %, and it is marginal. Other
-meshes of the same size (``make throughput``, meshes from
-``model/gen_cases.py --sized``) give 1.480 to 1.514 for six workload meshes
-(seeds 21 to 26, mean 1.493), 1.627 and 1.649 for two pan meshes (seeds 31
-and 32), and 1.270 and 1.262 for two meshes with the largest vectors at six
-nodes and 20 clamped cells (seeds 41 and 42). The fill read port is the
-limit. A cell needs about 35.6 lines against a budget of 32 at 2 pixels per
-cycle, and the port was busy 84 % of the workload run. Each partition also
-drains at every cell-row change (section 6.2), and three trials on the slot
-mapping, the request order and the run lists left the figures within 0.04 of
-those above. The meshes with the largest vectors lose most of their cycles
-within the rows, around the clamped cells.
+The fill read port is the limit. A cell needs about 35.6 lines against a
+budget of 32 at 2 pixels per cycle, and the port is busy 89 % of the
+workload run. Each partition also drains at every cell-row change (section
+6.2). The meshes with the largest vectors, at six nodes and 20 clamped
+cells, lose most of their cycles within the rows, around the clamped cells.
+
+The features below set the figure. Each was measured on the workload run
+with the random order when it was added, from 0.830 for the first complete
+RTL, and the last with both orders.
+
+.. table:: Workload figure after each feature
+
+   ========================================================  ======  ==========
+   Feature                                                   Random  Due first
+   ========================================================  ======  ==========
+   four fill credits, spent in the cycle they return         1.242   n/a
+   eight prefetch engines, two dispatch slots per partition  1.288   n/a
+   24 result credits and 24-pair result FIFOs                1.349   n/a
+   box over the corner pixels                                1.467   n/a
+   columns from the highest, free rows first, urgency rule   1.516   1.297
+   six fill credits, skid passed by other partitions        1.612   1.598
+   ========================================================  ======  ==========
 
 9.2 Budgets
 -----------
@@ -711,7 +730,7 @@ The table gives each shared resource at the target of 6 pixels per cycle.
    Resource                 Capacity                Demand                      Note
    =======================  ======================  ==========================  ==================================
    tile cache, per ref.     8 accesses a cycle      about 4 reads and 1 write   adjacent pixels share words
-   fill writes, per part.   0.57 beats a cycle      0.21 beats a cycle          four credits, section 7
+   fill writes, per part.   0.86 beats a cycle      0.21 beats a cycle          six credits, section 7
    fill read port           1 line a cycle          0.83 lines a cycle          35.6 lines per cell
    result loop, per part.   1 pair a cycle          0.75 pairs a cycle          24 credits over 21 cycles
    write channel            8 pixels a cycle        6 pixels a cycle            rows of 2 beats
@@ -720,11 +739,11 @@ The table gives each shared resource at the target of 6 pixels per cycle.
 
 The fill read port binds. The prefetch must keep enough reads outstanding
 to cover the memory latency, and the window's spare column gives about two
-cells of lead within a cell row. The fill writes bind only in bursts,
-because the read data input is shared and a partition without credit stops
-it for all four. The write buffers cannot pass every pixel, because four
-single-port 64-bit macros give 256 bits a cycle in total, so they hold rows
-only while the write channel back-pressures.
+cells of lead within a cell row. The fill writes bind only in runs of one
+ARID, which six credits take near the port's rate. The write buffers cannot
+pass every pixel, because four single-port 64-bit macros give 256 bits a
+cycle in total, so they hold rows only while the write channel
+back-pressures.
 
 10 Floorplan
 ============
@@ -946,7 +965,7 @@ pipeline, were checked with Murphi models before their RTL (``make model``,
 with Rumur 2025.02.02, the verifier's C built with ``-O2 -mcx16`` and run on
 4 threads). The models keep a fill queue of two beats and two result
 credits. That is their cut-down size, the smallest at which requests
-collide, and not the design's four beats and 24 credits. The four-beat
+collide, and not the design's six beats and 24 credits. The six-beat
 queue orders its writes by the same rule (each bank takes the oldest
 pending word of its reference). The results are given below.
 
@@ -984,7 +1003,7 @@ It leaves out the following, to finish in under five minutes.
   Reference B reads the line column after that of A, so the two references
   hit and refill at different times.
 * Fill distribution keeps a list of 3 line slots per ARID in place of four
-  runs of lines. Two fill credits and a two-beat queue stand for four, and
+  runs of lines. Two fill credits and a two-beat queue stand for six, and
   each descriptor returns 2 pairs against 2 result credits, not 24.
 * A descriptor is one message, not 8 flits. Links deliver in the cycle they
   send, and credits return at once.
@@ -995,7 +1014,8 @@ It leaves out the following, to finish in under five minutes.
   two descriptor slots at the top.
 * Written counts and fences are kept relative to each other, so the 16-bit
   wrap is not modelled. Section 6.1 shows why it is exact.
-* Only one partition is modelled, and the skid of fill distribution is not.
+* Only one partition is modelled, and the skid entries of fill distribution
+  are not.
 
 13.2 Pipeline model
 -------------------
@@ -1013,7 +1033,7 @@ It leaves out R0 to R1b (a stream of pair numbers), B0 to B3 (a credit
 returns any time after M1), the second reference (its requests share the
 decision), and all banks but 2. A footprint is any combination of bank uses
 of both pixels, which covers every real footprint. The model's queue is
-full at two beats, where the design forces a write only when all four
+full at two beats, where the design forces a write only when all six
 entries wait.
 
 13.3 Decisions and fault runs
@@ -1023,7 +1043,7 @@ Writing the models fixed these points of the design.
 
 * The beats of one reference complete in arrival order, by giving each bank
   to the oldest beat with a word for it. Without this the written count
-  steps for a younger beat and releases a fence early. The four-beat queue
+  steps for a younger beat and releases a fence early. The six-beat queue
   keeps this rule with its age matrix.
 * A column's last reader is matched by equality at release, with a pending
   flag, not compared by order.
