@@ -16,12 +16,16 @@ module mci_part_cache #(
 );
 
   // The queue entry holds its beat until after the write edge, so the data
-  // is taken from the entry rather than registered again.
+  // is taken from the entry rather than registered again. The select is an
+  // AND-OR over the entries, so an index past the last entry gives 0.
   logic [7:0][63:0] write_data;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      write_data[b] = entry_word[bank_entry[b]][b];
+      write_data[b] = '0;
+      for (int e = 0; e < FILL_ENTRIES; e++) begin
+        write_data[b] = write_data[b] | ({64{bank_entry[b] == FILL_INDEX'(e)}} & entry_word[e][b]);
+      end
     end
   end
 

@@ -100,8 +100,10 @@ module mci_part_fill_queue #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (load[e]) begin
         for (int j = 0; j < ENTRIES; j++) begin
-          older[e][j] <= 1'b0;
-          older[j][e] <= (j != e);
+          if (j != e) begin
+            older[e][j] <= 1'b0;
+            older[j][e] <= 1'b1;
+          end
         end
       end
     end
@@ -122,6 +124,7 @@ module mci_part_fill_queue #(
         end
         write_pending[r][b] = 1'b0;
         write_entry[r][b]   = '0;
+        write_slot[r][b]    = '0;
         for (int e = 0; e < ENTRIES; e++) begin
           pick[e][r][b] = hit[e][r][b];
           for (int j = 0; j < ENTRIES; j++) begin
@@ -131,8 +134,8 @@ module mci_part_fill_queue #(
           end
           write_pending[r][b] = write_pending[r][b] | hit[e][r][b];
           write_entry[r][b]   = write_entry[r][b] | ({INDEX{pick[e][r][b]}} & INDEX'(e));
+          write_slot[r][b]    = write_slot[r][b]  | ({7{pick[e][r][b]}} & entry_slot[e]);
         end
-        write_slot[r][b] = entry_slot[write_entry[r][b]];
       end
     end
   end
