@@ -73,18 +73,18 @@ module mci_part (
   localparam int FILL_ENTRIES = 6;
   localparam int FILL_INDEX   = $clog2(FILL_ENTRIES);
 
-  logic                  take;
-  logic                  head_ready;
-  logic [419:0]          head_mesh;
-  logic [41:0]           head_control;
-  logic [15:0]           written_a;
-  logic [15:0]           written_b;
-  logic [1:0][7:0]       write_grant;
-  logic [1:0][7:0]       write_pending;
-  logic [1:0][7:0][FILL_INDEX-1:0]  write_entry;
-  logic [1:0][7:0][6:0]  write_slot;
+  logic                               take;
+  logic                               head_ready;
+  logic [419:0]                       head_mesh;
+  logic [41:0]                        head_control;
+  logic [15:0]                        written_a;
+  logic [15:0]                        written_b;
+  logic [1:0][7:0]                    write_grant;
+  logic [1:0][7:0]                    write_pending;
+  logic [1:0][7:0][FILL_INDEX-1:0]    write_entry;
+  logic [1:0][7:0][6:0]               write_slot;
   logic [FILL_ENTRIES-1:0][7:0][63:0] entry_word;
-  logic                  force_write;
+  logic                               force_write;
 
   mci_part_desc_buffer u_desc_buffer (
     .clk             (clk_core),
@@ -189,20 +189,20 @@ module mci_part (
     .main_last       (main_last)
   );
 
-  logic [1:0][7:0]           bank_enable;
-  logic [1:0][7:0]           bank_write;
-  logic [1:0][7:0][6:0]      bank_address;
+  logic [1:0][7:0]                 bank_enable;
+  logic [1:0][7:0]                 bank_write;
+  logic [1:0][7:0][6:0]            bank_address;
   logic [1:0][7:0][FILL_INDEX-1:0] bank_entry;
-  logic                      read_first;
-  logic                      read_replay;
-  logic                      read_complete;
-  logic [1:0][7:0]           read_deferred;
-  logic [1:0][1:0][3:0][2:0] read_bank;
-  logic [1:0][1:0][1:0]      read_half;
-  logic [1:0][1:0][3:0]      read_fraction_x;
-  logic [1:0][1:0][3:0]      read_fraction_y;
-  logic [7:0]                read_weight;
-  logic                      read_last;
+  logic                            read_first;
+  logic                            read_replay;
+  logic                            read_complete;
+  logic [1:0][7:0]                 read_deferred;
+  logic [1:0][1:0][3:0][2:0]       read_bank;
+  logic [1:0][1:0][1:0]            read_half;
+  logic [1:0][1:0][3:0]            read_fraction_x;
+  logic [1:0][1:0][3:0]            read_fraction_y;
+  logic [7:0]                      read_weight;
+  logic                            read_last;
 
   mci_part_issue #(
     .FILL_ENTRIES (FILL_ENTRIES)

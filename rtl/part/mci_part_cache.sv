@@ -6,13 +6,13 @@ module mci_part_cache #(
   parameter int FILL_ENTRIES = 6,
   parameter int FILL_INDEX   = $clog2(FILL_ENTRIES)
 ) (
-  input  logic                  clk,
-  input  logic [7:0]            bank_enable,
-  input  logic [7:0]            bank_write,
-  input  logic [7:0][6:0]       bank_address,
-  input  logic [7:0][FILL_INDEX-1:0] bank_entry,
+  input  logic                               clk,
+  input  logic [7:0]                         bank_enable,
+  input  logic [7:0]                         bank_write,
+  input  logic [7:0][6:0]                    bank_address,
+  input  logic [7:0][FILL_INDEX-1:0]         bank_entry,
   input  logic [FILL_ENTRIES-1:0][7:0][63:0] entry_word,
-  output logic [7:0][63:0]      bank_data
+  output logic [7:0][63:0]                   bank_data
 );
 
   // The queue entry holds its beat until after the write edge, so the data

@@ -6,22 +6,22 @@ module mci_part_fill_queue #(
   parameter int ENTRIES = 6,
   parameter int INDEX   = $clog2(ENTRIES)
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
-  input  logic                  fill_valid,
-  input  logic                  fill_ref,
-  input  logic [6:0]            fill_slot,
-  input  logic [511:0]          fill_data,
-  input  logic [1:0][7:0]       write_grant,
-  output logic [1:0][7:0]       write_pending,
-  output logic [1:0][7:0][INDEX-1:0]  write_entry,
-  output logic [1:0][7:0][6:0]  write_slot,
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          fill_valid,
+  input  logic                          fill_ref,
+  input  logic [6:0]                    fill_slot,
+  input  logic [511:0]                  fill_data,
+  input  logic [1:0][7:0]               write_grant,
+  output logic [1:0][7:0]               write_pending,
+  output logic [1:0][7:0][INDEX-1:0]    write_entry,
+  output logic [1:0][7:0][6:0]          write_slot,
   output logic [ENTRIES-1:0][7:0][63:0] entry_word,
-  output logic                  force_write,
-  output logic [15:0]           written_a,
-  output logic [15:0]           written_b,
-  output logic                  fill_credit
+  output logic                          force_write,
+  output logic [15:0]                   written_a,
+  output logic [15:0]                   written_b,
+  output logic                          fill_credit
 );
 
   // ---------------------------------------------------------------------------
