@@ -218,26 +218,6 @@ foreach bterm [$block getBTerms] {
   incr index
 }
 
-# The spares on the inputs take the super-low threshold flavour of their
-# size, which has the same footprint: the base places them in the regular
-# flavour, and on wr_wready the two took 133 ps at SS over their 370 um of
-# wire, the path's last 8 ps short. In the flavour of the logic they
-# drive, the pair read 46 ps faster on the ECO's extraction.
-foreach name $input_spares {
-  set spare  [$block findInst $name]
-  set master [[$spare getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
-    continue
-  }
-  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
-    error "eco: no master $faster for spare $name"
-  }
-  $spare setDoNotTouch 0
-  replace_cell $spare $faster
-  $spare setDoNotTouch 1
-  lappend changed [[[$spare findITerm A] getNet] getName] [[[$spare findITerm Y] getNet] getName]
-}
-
 # Each output loses the buffers that took it to the old pin, so that its
 # driver stands next to the register, and takes the two free spares
 # nearest a third and two thirds of the way from the driver to the pin.
@@ -254,6 +234,7 @@ set outputs [lmap entry [lsort -integer -index 0 $outputs] {lindex $entry 1}]
 set rank 0
 set skipped 0
 set moved_ties [dict create]
+set output_spares {}
 foreach bterm $outputs {
   set net    [$bterm getNet]
   set driver [net_driver $net]
@@ -316,9 +297,39 @@ foreach bterm $outputs {
   take_spare $block $first $source $middle
   take_spare $block $second $middle $net
   lappend changed [$net getName] [$source getName] [$middle getName]
+  lappend output_spares $first $second
   incr rank
 }
 utl::info FLW 960 "ECO: [llength $removed] buffers of the old pin route removed"
+
+# The spares take the super-low threshold flavour of their size, which has
+# the same footprint. The base places them in the regular flavour: on
+# wr_wready the two took 133 ps at SS over their 370 um of wire, the path's
+# last 8 ps short, and in the flavour of the logic they drive the pair read
+# 46 ps faster on the ECO's extraction. On the outputs the pair took 100 ps
+# at SS in the regular flavour.
+proc slvt_master {name} {
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    error "eco: no master $faster"
+  }
+  return $faster
+}
+
+foreach name [concat $input_spares $output_spares] {
+  set spare  [$block findInst $name]
+  set faster [slvt_master [[$spare getMaster] getName]]
+  if {$faster eq ""} {
+    continue
+  }
+  $spare setDoNotTouch 0
+  replace_cell $spare $faster
+  $spare setDoNotTouch 1
+  lappend changed [[[$spare findITerm A] getNet] getName] [[[$spare findITerm Y] getNet] getName]
+}
+
 
 # Constant outputs keep their own tie cell, which follows its pin to the
 # east edge; a tie 370 um from its pin breaks the slew limit
@@ -472,8 +483,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 set reach [dict create]
-dict for {group cells} $groups {
-  foreach cell $cells {
+foreach group {write inputs} {
+  foreach cell [dict get $groups $group] {
     dict set reach $cell 1
   }
 }
@@ -524,9 +535,13 @@ proc open_only {block cells} {
   }
 }
 
-# Cells outside the cones are FIRM during repair. The router's repair sizes
-# no FIRM cell, so the cones stay PLACED; any of their cells that repair
-# moves without a new master shows in the change count.
+# Cells outside the cones of the moved pins are FIRM during repair. The
+# router's repair sizes no FIRM cell, so the cones stay PLACED; any of their
+# cells that repair moves without a new master shows in the change count.
+# The fill read data cones are FIRM too: the slew repair's legalization
+# moved a hold buffer there by one site, its nets were routed again without
+# the base's detour, and hold at FF on fill_rdata[92] fell from +37.0 to
+# -2.5 ps.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $reach [$inst getName]]} {
     $inst setPlacementStatus FIRM
@@ -564,6 +579,18 @@ foreach inst [$block getInsts] {
     lappend new_cells [$inst getName]
   }
 }
+
+# The repeaters that this step puts on the new wires to and from the moved
+# pins take the super-low threshold flavour too. In the regular flavour a
+# chain of five of them cost 35 to 67 ps a stage at SS between a write
+# output's register and its first spare.
+foreach name $new_cells {
+  set inst   [$block findInst $name]
+  set faster [slvt_master [[$inst getMaster] getName]]
+  if {$faster ne ""} {
+    replace_cell $inst $faster
+  }
+}
 # The fill read data cones are left as the base built them: the base is
 # laid out against the ECO's 52 % there, and sizing them on the global
 # routes took hold at SS to -9.8 ps once extracted
@@ -599,17 +626,24 @@ unset_path_exceptions -hold -from [all_registers]
 
 # The router's repair left INVx2 and BUFx2 drivers and the BUFx6f spares on
 # the worst write outputs, 50 to 90 ps a stage over the band's long wires.
-# Every buffer and inverter on a path of the write outputs or the ready
-# inputs under the setup margin steps two sizes up, in its own threshold
-# flavour, while the group's worst setup improves and its hold at the fast
-# corner stays above the hold margin; a pass that does neither is taken
-# back.
+# Every cell on a path of the write outputs or the ready inputs under the
+# setup margin takes the super-low threshold flavour of its size, and a
+# buffer or inverter already in it steps two sizes up, while the group's
+# worst setup improves and its hold at the fast corner stays above the hold
+# margin; a pass that does neither is taken back. Registers at the paths'
+# ends change flavour only, which keeps their footprint, place and clock
+# pin, so the clock network stays the base's: in the regular flavour the
+# write output registers' clock-to-output took 106 to 116 ps at SS.
 set ladders {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 }
 proc larger_master {name} {
   upvar ladders ladders
+  set faster [slvt_master $name]
+  if {$faster ne ""} {
+    return $faster
+  }
   if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $name -> size flavour]} {
     return ""
   }
@@ -661,13 +695,21 @@ foreach group {write_out ready_in} {
           continue
         }
         set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [dict exists $frozen_insts [$inst getName]] && ![string match spare_buffer_* [$inst getName]]} {
+        if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} {
           continue
         }
-        if {[dict exists $swaps [$inst getName]]} {
+        set register [[$inst getMaster] isSequential]
+        if {$register && [dict exists [dict get $network cells] [$inst getName]]} {
           continue
         }
-        set master [larger_master [[$inst getMaster] getName]]
+        if {[dict exists $frozen_insts [$inst getName]] && !$register && ![string match spare_buffer_* [$inst getName]]} {
+          continue
+        }
+        if {$register} {
+          set master [slvt_master [[$inst getMaster] getName]]
+        } else {
+          set master [larger_master [[$inst getMaster] getName]]
+        }
         if {$master ne ""} {
           dict set swaps [$inst getName] [list $inst [[$inst getMaster] getName] $master]
         }
@@ -719,7 +761,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend resized $inst
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {[[$inst getMaster] isSequential] ? "LOCKED" : "PLACED"}]
   } else {
     $inst setPlacementStatus LOCKED
   }
