@@ -1,17 +1,17 @@
 name,figure,value
-mci_part,bench_partition_pixels_per_cycle,1.516
-mci_part,cell_area_um2,6064.77
+mci_part,bench_partition_pixels_per_cycle,1.598
+mci_part,cell_area_um2,6761.43
 mci_part,core_area_um2,22228.1
 mci_part,die_area_um2,22884.8
 mci_part,excepted_endpoints,0
 mci_part,exceptions,3
-mci_part,hold_slack_ns,0.009321
+mci_part,hold_slack_ns,0.009081
 mci_part,period_ns,0.888
-mci_part,power_mw,132.095
-mci_part,setup_slack_ns,0.042987
-mci_part,synth_cells,32246
-mci_part,timed_endpoints,39020
-mci_part,wire_length_um,364101
+mci_part,power_mw,133.321
+mci_part,setup_slack_ns,0.047287
+mci_part,synth_cells,33760
+mci_part,timed_endpoints,44511
+mci_part,wire_length_um,397981
 mci_top,bench_partition_pixels_per_cycle,1.516
 mci_top,cell_area_um2,13930.5
 mci_top,core_area_um2,155915
