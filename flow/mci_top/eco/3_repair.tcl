@@ -630,10 +630,10 @@ unset_path_exceptions -hold -from [all_registers]
 # setup margin takes the super-low threshold flavour of its size, and a
 # buffer or inverter already in it steps two sizes up, while the group's
 # worst setup improves and its hold at the fast corner stays above the hold
-# margin; a pass that does neither is taken back. Registers at the paths'
-# ends change flavour only, which keeps their footprint, place and clock
-# pin, so the clock network stays the base's: in the regular flavour the
-# write output registers' clock-to-output took 106 to 116 ps at SS.
+# margin; a pass that does neither is taken back. Registers keep their
+# flavour: swapping 56 of them to SLVT moved the clock arrival at their
+# leaf nets by about 3 ps, and the port registers' skew at SS went 2.2 ps
+# over sign-off's bar of 5 % of the period.
 set ladders {
   {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -698,18 +698,10 @@ foreach group {write_out ready_in} {
         if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} {
           continue
         }
-        set register [[$inst getMaster] isSequential]
-        if {$register && [dict exists [dict get $network cells] [$inst getName]]} {
+        if {[dict exists $frozen_insts [$inst getName]] && ![string match spare_buffer_* [$inst getName]]} {
           continue
         }
-        if {[dict exists $frozen_insts [$inst getName]] && !$register && ![string match spare_buffer_* [$inst getName]]} {
-          continue
-        }
-        if {$register} {
-          set master [slvt_master [[$inst getMaster] getName]]
-        } else {
-          set master [larger_master [[$inst getMaster] getName]]
-        }
+        set master [larger_master [[$inst getMaster] getName]]
         if {$master ne ""} {
           dict set swaps [$inst getName] [list $inst [[$inst getMaster] getName] $master]
         }
@@ -761,7 +753,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend resized $inst
-    $inst setPlacementStatus [expr {[[$inst getMaster] isSequential] ? "LOCKED" : "PLACED"}]
+    $inst setPlacementStatus PLACED
   } else {
     $inst setPlacementStatus LOCKED
   }
