@@ -283,7 +283,8 @@ each change.
      - A four-beat fill queue whose age matrix lets the oldest pending word
        of each bank write first, four fill credits that the top can spend
        in the cycle they return, and a forced write only when all four
-       entries wait. The workload run reached 1.242.
+       entries wait. The workload run reached 1.242. The queue and the
+       credits are six since row FR-1.
      - workload, fill_ooo, model link, model pipeline (both at two beats)
    * - TP-2
      - The result credit loop is about 21 cycles, and 16 credits capped a
@@ -312,7 +313,8 @@ each change.
        workload's size give 1.490 to 1.494.
      - high
      - None. A fifth slot column would remove the drain, and the cache size
-       does not allow it. The figure of 1.516 on the workload is marginal.
+       does not allow it. The figure of 1.516 on the workload was marginal,
+       and is 1.598 in the due-first order since row FR-1.
      - workload
 
 6 Hand-off review
@@ -355,7 +357,9 @@ after these changes.
      - medium
      - None built. Three attempts (slot column shifted per row, free rows
        first, eight runs per ARID) were worked through and not built. On
-       ten more meshes the least is 1.262 and the mean 1.480.
+       ten more meshes the least was 1.262 and the mean 1.480. Since row
+       FR-1 the six workload meshes give 1.572 to 1.608 in the due-first
+       order, and the two with the largest vectors 1.305 and 1.313.
      - make throughput
    * - HR-3
      - The APB slave decoded the setup phase and left ``apb_penable``
@@ -669,10 +673,27 @@ layouts of this section are those of commit 53c1ee2.
        ECO may not change registers, since its clock network must equal
        the base's.
      - high
-     - Open. Two trials on the base's repairs with tighter write channel
-       budgets did not help (run record of the repair recovery). The ECO
-       keeps its 6 % cap (1.24 %), its clock network and its proof.
-     - signoff slack of mci_top-eco
+     - The ECO's repair puts its spares and the repeaters of its slew step
+       in SLVT, and its sizing ladder takes a cell's SLVT flavour before a
+       larger size. Registers keep their flavour, since swapping them moved
+       the clock arrival at the port registers past sign-off's skew bar.
+       The fill read data cones stay FIRM during the repair, since its
+       legalization had moved a hold buffer there. On the base with six
+       fill credits the ECO's own report reads +49.5 ps on the write
+       outputs and +39.1 ps on the ready inputs at SS, and sign-off's
+       slack passes (run record of the fill credits).
+     - signoff slack and frozen of mci_top-eco
+   * - RR-8
+     - The base's port registers on ``clk_core`` are 43.98 ps from their
+       mean clock arrival at SS, 0.42 ps inside sign-off's bar of 5 % of
+       the period. The write channel's output registers, clocked early,
+       set it. In the ECO revision sign-off reads their clock 2.5 ps
+       earlier, on the same clock network, and the skew is 46.5 ps.
+     - high
+     - Open, in the pending list. Keeping the registers in their base
+       flavour gave 46.6 -> 46.5 ps. The margin has to come from the
+       base's tree at the write channel.
+     - signoff clocks of mci_top and mci_top-eco
 
 9 Fill and constraint review
 ============================

@@ -259,24 +259,24 @@ and everything else stays as in the base.
 
 The ECO revision is made from the base's routed database by the scripted
 stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
-clock network cell for cell (1,971 cells, 18,901 sinks, no difference, on
-the layouts of commits 235a12d and 32bb854), its registers, its logic and
-its outline, and leaves the partitions as routed: their GDS, abstract and
-timing views are the base's, byte for byte. It adds or moves 0.84 % of the
-top's own instances against a cap of 6 %.
+clock network cell for cell (2,151 cells, 18,903 sinks, no difference, on
+the layouts of run ``fill_top``), its logic and its outline, and leaves the
+partitions as routed: their GDS, abstract and timing views are the base's,
+byte for byte. Its spares and new repeaters are super-low threshold cells.
+It adds or moves 0.86 % of the top's own instances against a cap of 6 %.
 
-Both revisions are signed off, with the release bars, from a clean
-checkout of commit 32bb854, release 1.1 (run record of release 1.1). In
-the ECO revision the fill read data inputs and the write outputs meet
-their 52 %, with 21.1 ps of setup to spare at SS and 5.6 ps of hold at FF.
-Its flat timing, with the partitions as netlists, reads the fill read data
-inputs at +18.06 ps setup at SS. Flat timing and sign-off pick different
-reference registers near the mean clock arrival, a few ps apart with
-derates, and the input delay counts from that register; the chip team
-should allow for that when it budgets ``fill_rdata``. Three base buffers
-on those paths take the super-low-threshold flavour in the ECO, which had
-read 0.41 ps short in flat timing before. The hand-off views in section
-10 were made from the run of release 1.1.
+On the layouts of main the ECO revision's whole sign-off run
+(``fill_eco``, run record of the fill credits) fails one item, the skew
+of the port registers at SS (46.5 ps against 44.4 ps), so the revision is
+not signed off on main. The fill
+read data inputs and the write outputs meet their 52 %: flat timing, with
+the partitions as netlists, reads +41.0 ps on ``fill_rdata`` and +55.1 ps
+on ``wr_wdata`` at SS. Flat timing and sign-off pick different reference
+registers near the mean clock arrival, a few ps apart with derates, and
+the input delay counts from that register; the chip team should allow for
+that when it budgets ``fill_rdata``. The hand-off views in section 10 were
+made from the runs of main. Release 1.1's views and figures are in its
+release notes.
 
 10 Hand-off views
 =================
@@ -334,23 +334,23 @@ its SS, TT and FF parasitics loaded together, by the helper as sign-off's
 timing runs it. One SDC serves every corner, so each clock takes the
 register nearest the mean at all three corners together, within 0.15 ps
 of the mean at each. Sign-off times one corner a session and picks another
-register at each corner. The hand-off's register takes its clock up to
-2.1 ps earlier or later than sign-off's register of the same corner, and
-port slacks differ by as much. Each file lists its registers and their
+register at each corner. The hand-off's register can take its clock a
+few ps earlier or later than sign-off's register of the same corner, and
+port slacks then differ by as much. On the views of main the worst slacks
+agree with sign-off's within 0.1 ps. Each file lists its registers and their
 offsets in its header, and both modes of a level take the same registers.
-For the views of release 1.1 they are given in the table below.
+For the views of main they are given in the table below.
 
 .. table:: Reference registers of the hand-off SDCs, at their ``CLK`` pins
 
    ========  ============  ============  ====================================================================
    Revision  Level         Clock         Register
    ========  ============  ============  ====================================================================
-   base      ``mci_top``   ``clk_core``  ``u_front.g_prefetch[7].u_prefetch.u_boxes.entry[1][5]$_DFFE_PP_``
-   base      ``mci_top``   ``clk_apb``   ``u_apb.ref_a_stride_q[10]$_SDFFE_PP0P_``
-   ECO       ``mci_top``   ``clk_core``  ``u_front.g_prefetch[7].u_prefetch.u_boxes.entry[1][2]$_DFFE_PP_``
-   ECO       ``mci_top``   ``clk_apb``   ``u_apb.ref_a_base_q[22]$_SDFFE_PP0P_``
-   both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[124]$_DFF_P_``
-   both      ``mci_part``  ``clk_core``  ``u_fill_queue.gen_entry[0].stored_word[76]$_DFF_P_``
+   base      ``mci_top``   ``clk_core``  ``u_write.g_lane[2].u_lane.g_pair[8].pair[62]$_DFF_P_``
+   ECO       ``mci_top``   ``clk_core``  ``u_write.g_lane[3].u_lane.g_pair[17].pair[24]$_DFF_P_``
+   both      ``mci_top``   ``clk_apb``   ``u_apb.ref_a_base_q[25]$_SDFFE_PP0P_``
+   both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[10]$_DFF_P_``
+   both      ``mci_part``  ``clk_core``  ``u_fill_queue.gen_entry[5].stored_word[397]$_DFF_P_``
    ========  ============  ============  ====================================================================
 
 The SDCs leave the clocks ideal, as the project's constraints do. A session
@@ -379,13 +379,13 @@ partition is read the same way from its own netlist, SPEF and SDC, without
 
 Fill, decap and tap cells have no Liberty view and link as black boxes.
 ``make check-handoff-sdc`` runs these sessions for every level and mode of
-both revisions (``check-handoff-sdc-base`` and ``check-handoff-sdc-eco``
-for one). It fails on a missing file, on a cell without a timing view
-other than fill, decap and tap cells, on any warning or error while an SDC
-is read, on any file that an SDC sources and on an SDC without port
-delays. It prints the port delays read and the worst slacks. ``make
-test-check-handoff-sdc`` shows it failing on the project's own SDC, which sources the helper, and on a misspelt
-reference pin. On the views of release 1.1 it gave the results below, at
+both revisions (``check-handoff-sdc-base`` and ``check-handoff-sdc-eco`` for
+one). It fails on a missing file, on a cell without a timing view other than
+fill, decap and tap cells, on any warning or error while an SDC is read, on
+any file that an SDC sources and on an SDC without port delays. It prints
+the port delays read and the worst slacks. ``make test-check-handoff-sdc``
+shows it failing on the project's own SDC, which sources the helper, and on
+a misspelt reference pin. On the views of main it gave the results below, at
 the worst of the three corners.
 
 .. table:: Hand-off SDCs read with the views alone (slack in ps)
@@ -393,13 +393,12 @@ the worst of the three corners.
    ============  =====  ===========  ============  ============  ============  ============
    Level         Mode   Port delays  Base setup    Base hold     ECO setup     ECO hold
    ============  =====  ===========  ============  ============  ============  ============
-   ``mci_top``   func   3,260        +30.28        +7.62         +19.35        +5.57
-   ``mci_top``   shift  3,264        +174.29       +7.62         +200.48       +5.57
-   ``mci_part``  func   1,332        +44.18        +9.13         +44.18        +9.13
-   ``mci_part``  shift  1,332        +2,413.84     +9.13         +2,413.84     +9.13
+   ``mci_top``   func   3,260        +3.54         +3.34         +3.55         +3.52
+   ``mci_top``   shift  3,264        +170.70       +3.34         +192.84       +3.52
+   ``mci_part``  func   1,332        +47.29        +9.95         +47.29        +9.95
+   ``mci_part``  shift  1,332        +2,467.12     +9.95         +2,467.12     +9.95
    ============  =====  ===========  ============  ============  ============  ============
 
-These agree with sign-off within 0.2 ps, except the ECO's functional setup
-at SS on ``fill_rdata``. Sign-off reads 21.1 ps there, and the hand-off's
-``clk_core`` register takes its clock 1.8 ps later at SS than sign-off's
-register of that corner.
+The top's functional setup is that of the pass-through output
+``fab_e_data[100]`` at SS in both revisions, which sign-off reads at +3.6
+ps.

@@ -173,9 +173,27 @@ the README.
 ===================
 
 Main carries the work toward release 1.2, which is not yet made. Its
-changes are listed below, and their runs are in the run record of the
-repair recovery.
+changes are listed below. Their runs are in the run records of the repair
+recovery and of the fill credits.
 
+* The workload is run with a read memory that returns, among the due beats
+  of different ARIDs, the one that fell due first, and the random order
+  stays as run ``workload_random``. Each partition holds six fill credits
+  and a six-beat fill queue, and the top's two skid entries let the beats
+  of other partitions pass a beat without credit (commits 866eec9 to
+  0f1c5ea, review row FR-1). The workload gives 1.598 pixels per cycle per
+  partition, and 1.612 in the random order. The partition synthesizes to
+  33,760 cells.
+* ``make signoff`` runs the four-state run among its own scripts (review
+  row FR-2), and the partition's SDCs describe its reset as it is (FR-3).
+* The ``edge_pan`` run adds a frame that fills a partition's fill queue to
+  six beats, which catches a fault in the queue's age pick.
+* The interface specification and the integration notes state that the
+  write data can run one row ahead of a held-off address channel, what
+  ``STOP`` stops, the wait states of core-side accesses, ``IDLE`` at reset,
+  when ``STOP`` acts, and the order of rows and bands. The specification
+  and the integration notes define the workload by its case, memory order
+  and count.
 * The write lane's beat read indexes a pair store padded to eight beats
   (commit bc16c52, review row ER-12), and a bench check in its own file
   holds the beat index to 0 to 5 (commit bc5d709).
@@ -183,13 +201,12 @@ repair recovery.
   to M5 and above, the hold margin of the tree's repair is 8 ps, and the
   top's timing is repaired on its extracted routed layout, not on the
   global routes (commits bc6a67d to 53c1ee2, review rows RR-1 to RR-3 and
-  RR-6). The base top holds 2,235 hold buffers and 2,356 slew buffers.
-* The ECO's repair stage routes the nets of the cells that its
-  legalization moves again (review row ER-14).
+  RR-6).
+* The ECO's repair stage puts its spares and new repeaters in SLVT, keeps
+  the fill read data cones in place, and routes the nets of the cells that
+  its legalization moves again (review rows ER-14 and RR-7). The ECO
+  revision meets setup on the moved write channel.
 * The hand-off SDCs stand alone, and ``check-handoff-sdc`` reads them with
   the hand-off views alone (review row RR-5).
 * Both whole flows prove the routed netlist, and the top's proof is under
   ``golden_x: free`` again.
-
-The ECO revision rebuilt on the new base misses setup at SS by 83 ps on
-the moved write channel (review row RR-7), so release 1.2 waits for it.
