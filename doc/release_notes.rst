@@ -186,8 +186,8 @@ recovery and of the fill credits.
   33,760 cells.
 * ``make signoff`` runs the four-state run among its own scripts (review
   row FR-2), and the partition's SDCs describe its reset as it is (FR-3).
-* The ``edge_pan`` run adds a frame that fills a partition's fill queue to
-  six beats, which catches a fault in the queue's age pick.
+* The ``edge_pan`` run adds a frame that fills partition 0's fill queue to
+  six beats, which catches a fault in the queue's age pick there.
 * The interface specification and the integration notes state that the
   write data can run one row ahead of a held-off address channel, what
   ``STOP`` stops, the wait states of core-side accesses, ``IDLE`` at reset,

@@ -26,17 +26,17 @@ mci_top,setup_slack_ns,0.003637
 mci_top,synth_cells,53545
 mci_top,timed_endpoints,102808
 mci_top,wire_length_um,1.36643e+06
-mci_top-eco,bench_partition_pixels_per_cycle,1.516
-mci_top-eco,cell_area_um2,13954
+mci_top-eco,bench_partition_pixels_per_cycle,1.598
+mci_top-eco,cell_area_um2,12496.2
 mci_top-eco,core_area_um2,155915
 mci_top-eco,die_area_um2,159521
 mci_top-eco,excepted_endpoints,4822
 mci_top-eco,exceptions,15
-mci_top-eco,hold_slack_ns,0.005567
+mci_top-eco,hold_slack_ns,0.003523
 mci_top-eco,max_delays_ns,0.888
 mci_top-eco,period_ns,0.888
-mci_top-eco,power_mw,647.975
-mci_top-eco,setup_slack_ns,0.021132
-mci_top-eco,synth_cells,53927
-mci_top-eco,timed_endpoints,102798
-mci_top-eco,wire_length_um,1.4288e+06
+mci_top-eco,power_mw,650.395
+mci_top-eco,setup_slack_ns,0.003648
+mci_top-eco,synth_cells,53545
+mci_top-eco,timed_endpoints,102808
+mci_top-eco,wire_length_um,1.44077e+06
