@@ -342,8 +342,14 @@ if {[info exists ::env(MCI_TEST_MODE)]} {
 # budgets count.
 # While their mean is later, each leaf buffer that clocks none but them
 # takes its input from one level higher up, skipping its parent buffer,
-# and a pass that brings the mean no closer is taken back. The offsets are
-# written to 4_cts_output_clock.rpt.
+# and a pass that brings the mean no closer is taken back. Where
+# MCI_PORT_CLOCK_FLOOR is set (ps), a raised leaf whose earliest register
+# then stands more than that before the clock's mean arrival is put back
+# at once: sign-off holds registers on port paths within 5 % of the period
+# of the mean (44.4 ps for clk_core), and a leaf raised past that gains
+# nothing, since the write outputs' worst path starts at a register that
+# shares its leaf and stays late. The offsets are written to
+# 4_cts_output_clock.rpt.
 proc clock_pin_arrivals {cells} {
   set arrivals {}
   foreach cell $cells {
@@ -395,6 +401,24 @@ proc port_registers {ports direction} {
   return [lsort -unique $names]
 }
 
+# Clock pin arrival of the earliest register that a leaf buffer clocks
+proc leaf_earliest {leaf} {
+  set earliest ""
+  set net [[$leaf findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [clock_pin_arrivals [get_cells [[$iterm getInst] getName]]]
+    foreach value $arrival {
+      if {$earliest eq "" || $value < $earliest} {
+        set earliest $value
+      }
+    }
+  }
+  return $earliest
+}
+
 proc raise_port_registers {pattern direction clock budget report} {
   set block [ord::get_db_block]
   set ports [get_ports -filter "direction == $direction" $pattern]
@@ -436,6 +460,11 @@ proc raise_port_registers {pattern direction clock budget report} {
 
   set start  [output_clock_offset]
   set raised 0
+  set put_back 0
+  set floor ""
+  if {[info exists ::env(MCI_PORT_CLOCK_FLOOR)]} {
+    set floor $::env(MCI_PORT_CLOCK_FLOOR)
+  }
   for {set pass 0} {$pass < 3} {incr pass} {
     set before [output_clock_offset]
     if {$before <= $budget} {
@@ -458,6 +487,27 @@ proc raise_port_registers {pattern direction clock budget report} {
       lappend moved [list $input $net]
     }
     estimate_parasitics -placement
+    if {$floor ne "" && [llength $moved]} {
+      set mean  [mean_of [clock_pin_arrivals $::clock_registers]]
+      set kept  {}
+      set back  0
+      foreach entry $moved {
+        lassign $entry input net
+        set earliest [leaf_earliest [$input getInst]]
+        if {$earliest ne "" && $earliest < $mean - $floor} {
+          $input disconnect
+          $input connect $net
+          incr back
+        } else {
+          lappend kept $entry
+        }
+      }
+      if {$back} {
+        set moved $kept
+        incr put_back $back
+        estimate_parasitics -placement
+      }
+    }
     if {![llength $moved] || [output_clock_offset] >= $before} {
       foreach entry $moved {
         lassign $entry input net
@@ -475,6 +525,18 @@ proc raise_port_registers {pattern direction clock budget report} {
   puts $file "registers            [llength $names]"
   puts $file "leaf buffers         [llength $leaves]"
   puts $file "leaves raised        $raised"
+  puts $file "leaves put back      $put_back (floor [expr {$floor eq "" ? "none" : "$floor ps"}])"
+  set earliest ""
+  foreach leaf $leaves {
+    set value [leaf_earliest $leaf]
+    if {$value ne "" && ($earliest eq "" || $value < $earliest)} {
+      set earliest $value
+    }
+  }
+  if {$earliest ne ""} {
+    puts $file [format "earliest register (ps) %.2f from the mean" \
+      [expr {$earliest - [mean_of [clock_pin_arrivals $::clock_registers]]}]]
+  }
   puts $file [format "offset before (ps)   %.2f" $start]
   puts $file [format "offset after (ps)    %.2f" $offset]
   puts $file [format "budget (ps)          %.2f" $budget]

@@ -185,6 +185,14 @@ export MCI_OUTPUT_CLOCK_PORTS  = wr_*
 export MCI_OUTPUT_CLOCK        = clk_core
 export MCI_OUTPUT_CLOCK_BUDGET = 0
 
+# Raised all at once, three of the seven leaves stood 44 ps before the mean
+# arrival on the placed estimate, and sign-off read their registers 44.0 ps
+# before it in the base and 46.5 ps in the ECO revision, against its port
+# register bar of 44.4 ps. A raised leaf whose earliest register would stand
+# more than 30 ps before the mean is put back; the write outputs' worst
+# path starts at a later leaf that the raise cannot reach.
+export MCI_PORT_CLOCK_FLOOR = 30
+
 # The capture registers of the fill read data and node inputs, whose
 # minimum delay is 0, took 1,400 hold buffers. They are held at the mean
 # arrival in the same way; at the tree they stood 0.5 ps before it, and
