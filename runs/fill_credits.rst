@@ -2,9 +2,9 @@
 .. fill_credits.rst  Fill credits against a per-request memory latency
 .. ---------------------------------------------------------------------------
 
-==================================================
+===================================================
 Fill credits: workload with a due-first read memory
-==================================================
+===================================================
 
 1 Result
 ========
@@ -146,14 +146,14 @@ passes.
 
 .. table:: ECO's own report on its extraction
 
-   =================  ==================  ==================  ==================
-   Group              Rebuilt unchanged   Registers in SLVT   Built
-   =================  ==================  ==================  ==================
-   write outputs, SS  -61.6 ps            +55.8 ps            +49.5 ps
-   ready inputs, SS   -73.1 ps            +41.1 ps            +39.1 ps
-   fill read, FF hold +12.1 ps            +13.4 ps            +13.7 ps
-   added or moved     1.14 %              0.94 %              0.86 %
-   =================  ==================  ==================  ==================
+   ==================  ==================  ==================  ==================
+   Group               Rebuilt unchanged   Registers in SLVT   Built
+   ==================  ==================  ==================  ==================
+   write outputs, SS   -61.6 ps            +55.8 ps            +49.5 ps
+   ready inputs, SS    -73.1 ps            +41.1 ps            +39.1 ps
+   fill read, FF hold  +12.1 ps            +13.4 ps            +13.7 ps
+   added or moved      1.14 %              0.94 %              0.86 %
+   ==================  ==================  ==================  ==================
 
 5 Sign-off
 ==========

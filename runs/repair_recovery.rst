@@ -2,9 +2,9 @@
 .. repair_recovery.rst  Hold and repair buffers cut at their causes
 .. ---------------------------------------------------------------------------
 
-===========================================
+=============================================
 Repair recovery: hold, slew and route reserve
-===========================================
+=============================================
 
 1 Result
 ========
