@@ -583,8 +583,10 @@ ECO in it was not run.
 Release 1.1 carried far more repair logic at the top than its function
 needs, and both levels ended their global routes over the router's
 reserve. The findings below come from the routed layouts of release 1.1
-and the runs made to answer them (run record of the repair recovery). The
-layouts of this section are those of commit 53c1ee2.
+and the runs made to answer them (run record of the repair recovery). Rows
+RR-1 to RR-6 rest on the layouts of commit 53c1ee2, RR-7 and RR-8 on those
+of commit be1d29c (run record of the fill credits), and the fixes of RR-8
+and RR-9 on the layouts of release 1.2 (run record of release 1.2).
 
 .. list-table:: Repair and route review
    :header-rows: 1
@@ -636,12 +638,12 @@ layouts of this section are those of commit 53c1ee2.
      - Global routing ended over the reserve: 2 gcell edges in the
        partition and 73 at the top.
      - low
-     - Not met. The partition ends 1 edge over, beside bank column
-       A4-A7. The top's count swings with small netlist changes, from 9
-       to 126 edges, nearly all at x 331 to 353 um above the write lanes,
-       where the ECO band blocks M6. Both rows stay in the pending list
-       with their figures and attempts. Detailed routing ends with no
-       violation.
+     - Not met. The partition ends 2 edges over, beside bank column B.
+       The top's count swings with small netlist changes, from 9 to 366
+       edges, all at x 315 to 364 um above the write lanes, where the ECO
+       band blocks M6; the layouts of release 1.2 have 366, all with free
+       tracks. Both rows stay in the pending list with their figures and
+       attempts. Detailed routing ends with no violation.
      - check-route-mci_part, check-route-mci_top
    * - RR-5
      - The hand-off SDCs sourced a helper of the sign-off installation,
@@ -690,10 +692,29 @@ layouts of this section are those of commit 53c1ee2.
        set it. In the ECO revision sign-off reads their clock 2.5 ps
        earlier, on the same clock network, and the skew is 46.5 ps.
      - high
-     - Open, in the pending list. Keeping the registers in their base
-       flavour gave 46.6 -> 46.5 ps. The margin has to come from the
-       base's tree at the write channel.
+     - The tree's repair raised all seven leaves that clock only the
+       write output registers, and three then stood 42 to 45 ps before the
+       mean. A raised leaf whose earliest register would stand more than
+       30 ps before the mean is now put back (``MCI_PORT_CLOCK_FLOOR``):
+       four stay raised, three are put back. Sign-off reads 26.65 ps in
+       the base and 27.74 ps in the ECO revision at SS (run record of
+       release 1.2). Keeping the registers in their base flavour, tried
+       first, gave 46.6 -> 46.5 ps.
      - signoff clocks of mci_top and mci_top-eco
+   * - RR-9
+     - No run from a clean checkout with the release bars was made on
+       the layouts of main, and the sign-off command refuses
+       ``--release`` together with ``--record``.
+     - high
+     - The records of both tops were renewed in runs of their own
+       (``--record --only``) before the release run. From a clean clone of commit
+       4bdbb3f, ``make signoff SIGNOFF_ARGS=--release`` brought the
+       partition, the base top and the ECO revision to SIGNOFF PASS with
+       the release bars, every recorded figure within its 2 % (run record
+       of release 1.2). The run's own clock pin check failed at one
+       register of the base top, 61.23 ps at SS against 60 ps; that item
+       is in the pending list.
+     - make signoff SIGNOFF_ARGS=--release
 
 9 Fill and constraint review
 ============================

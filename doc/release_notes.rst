@@ -6,41 +6,43 @@
 Anser-MCI release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-Release 1.1 is commit 32bb854, and these notes were added in the commits
+Release 1.2 is commit 4bdbb3f, and these notes were added in the commits
 after it. It holds both revisions of ``mci_top`` signed off: the base, and
-the ECO revision for the next chip floorplan, with the write channel pins
-on the east edge and the fill read data and write outputs at 52 %. From a
-clean checkout of commit 32bb854, ``make signoff THREADS=8
-SIGNOFF_ARGS=--release`` built the partition, the base top and the ECO top
-and ran the sign-off command on each with its release bars, which hold
-every check of a whole run and the comparison with ``runs/signoff.csv``
-(run ``release_1_1``, run record of release 1.1). Release 1.0 (section 5)
-had left the ECO revision short of sign-off, and release 1.1 is the first
-with all three configurations signed off.
+the ECO revision for the next chip floorplan. From a clean clone of commit
+4bdbb3f, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` built the
+partition, the base top and the ECO top and ran the sign-off command on
+each with its release bars, which hold every check of a whole run and the
+comparison with ``runs/signoff.csv`` (run ``release_1_2``, run record of
+release 1.2, 205 minutes). The run's own checks failed in three steps: the
+route check at both levels, over the router's reserve as in release 1.1,
+and the clock pin slew check at the base top, 61.23 ps at SS at one
+register against the project's 60 ps (section 3).
 
-.. table:: Sign-off state of release 1.1
+.. table:: Sign-off state of release 1.2
 
    ================  ==================  ===========================================
    Configuration     Verdict             Run
    ================  ==================  ===========================================
-   ``mci_part``      SIGNOFF PASS,       ``release_1_1``, clean checkout of
-                     ``--release``       32bb854
-   ``mci_top``       SIGNOFF PASS,       ``release_1_1``, clean checkout of
-                     ``--release``       32bb854
-   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_1``, clean checkout of
-                     ``--release``       32bb854
+   ``mci_part``      SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
+   ``mci_top``       SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
+   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
    ================  ==================  ===========================================
 
 The hand-off views of both revisions were made by ``make handoff`` from
-that run's layouts and sign-off runs; their manifests are in ``runs/``.
+that run's layouts and sign-off runs; their manifests are in ``runs/``, and
+the partition port budgets in ``constraints/`` were written from its flat
+timing.
 
 2 Contents
 ==========
 
-Release 1.1 contains the items below, as release 1.0 did. Every generated file names its
+Release 1.2 contains the items below, as releases 1.0 and 1.1 did. Every generated file names its
 generator.
 
 .. table:: Contents
@@ -74,6 +76,114 @@ generator.
 Each open item that a check of the project reports is listed in
 ``signoff/pending`` with its figure; all are in the README.
 
+.. table:: Open items of release 1.2
+
+   ==================================  =============================================
+   Item                                Reason
+   ==================================  =============================================
+   global route reserve                2 gcell edges in the partition and 366 in
+                                       the base top end over the router's reserve,
+                                       all with free tracks; detailed routing is
+                                       clean (review row RR-4).
+   sustained figure on two meshes      1.598 on the workload and 1.612 in random
+                                       order; the two meshes with the largest
+                                       vectors give 1.305 and 1.313, under 1.5.
+   thin hold at FF                     +3.4 ps at the base top's sign-off and
+                                       +3.5 ps at the ECO's, on a scan chain path.
+   clock pin slew at SS                one register clock pin of the base top
+                                       reads 61.23 ps at SS against the project's
+                                       own 60 ps at every corner; sign-off's bar,
+                                       60 ps at TT, passes (pending list).
+   top's cell count                    53,484 against the limit of 54,000.
+   mutants                             two survivors change no port on a legal
+                                       frame; the fill queue's age pick is caught
+                                       in partition 0 only.
+   ==================================  =============================================
+
+4 Changes since release 1.1
+===========================
+
+The runs of these changes are in the run records of the repair recovery,
+of the fill credits and of release 1.2.
+
+* The tree's repair puts back a raised leaf of the write channel's output
+  registers whose earliest register would stand more than 30 ps before the
+  clock's mean arrival (commit c57192e, review row RR-8). Sign-off's port
+  register skew on ``clk_core`` at SS is 26.65 ps in the base and 27.74 ps
+  in the ECO revision, against 44.4 ps, where the layouts of commit
+  be1d29c had 43.98 and 46.5 ps.
+* The workload is run with a read memory that returns, among the due beats
+  of different ARIDs, the one that fell due first, and the random order
+  stays as run ``workload_random``. Each partition holds six fill credits
+  and a six-beat fill queue, and the top's two skid entries let the beats
+  of other partitions pass a beat without credit (commits 866eec9 to
+  0f1c5ea, review row FR-1). The workload gives 1.598 pixels per cycle per
+  partition, and 1.612 in the random order. The partition synthesizes to
+  33,760 cells.
+* ``make signoff`` runs the four-state run among its own scripts (review
+  row FR-2), and the partition's SDCs describe its reset as it is (FR-3).
+* The ``edge_pan`` run adds a frame that fills partition 0's fill queue to
+  six beats, which catches a fault in the queue's age pick there.
+* The interface specification and the integration notes state that the
+  write data can run one row ahead of a held-off address channel, what
+  ``STOP`` stops, the wait states of core-side accesses, ``IDLE`` at reset,
+  when ``STOP`` acts, and the order of rows and bands. The specification
+  and the integration notes define the workload by its case, memory order
+  and count.
+* The write lane's beat read indexes a pair store padded to eight beats
+  (commit bc16c52, review row ER-12), and a bench check in its own file
+  holds the beat index to 0 to 5 (commit bc5d709).
+* The scan chains are stitched again along the clock tree, clock nets keep
+  to M5 and above, the hold margin of the tree's repair is 8 ps, and the
+  top's timing is repaired on its extracted routed layout, not on the
+  global routes (commits bc6a67d to 53c1ee2, review rows RR-1 to RR-3 and
+  RR-6).
+* The ECO's repair stage puts its spares and new repeaters in SLVT, keeps
+  the fill read data cones in place, and routes the nets of the cells that
+  its legalization moves again (review rows ER-14 and RR-7). The ECO
+  revision meets setup on the moved write channel.
+* The hand-off SDCs stand alone, and ``check-handoff-sdc`` reads them with
+  the hand-off views alone (review row RR-5).
+* Both whole flows prove the routed netlist, and the top's proof is under
+  ``golden_x: free`` again.
+
+5 Release 1.1
+=============
+
+Release 1.1 is commit 32bb854, and these notes were added in the commits
+after it. It holds both revisions of ``mci_top`` signed off: the base, and
+the ECO revision for the next chip floorplan, with the write channel pins
+on the east edge and the fill read data and write outputs at 52 %. From a
+clean checkout of commit 32bb854, ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` built the partition, the base top and the ECO top
+and ran the sign-off command on each with its release bars, which hold
+every check of a whole run and the comparison with ``runs/signoff.csv``
+(run ``release_1_1``, run record of release 1.1). Release 1.0 (section 6)
+had left the ECO revision short of sign-off, and release 1.1 is the first
+with all three configurations signed off.
+
+.. table:: Sign-off state of release 1.1
+
+   ================  ==================  ===========================================
+   Configuration     Verdict             Run
+   ================  ==================  ===========================================
+   ``mci_part``      SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
+   ``mci_top``       SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
+   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_1``, clean checkout of
+                     ``--release``       32bb854
+   ================  ==================  ===========================================
+
+The hand-off views of both revisions were made by ``make handoff`` from
+that run's layouts and sign-off runs; their manifests are in ``runs/``.
+
+5.1 Open items of release 1.1
+-----------------------------
+
+Release 1.1 had these open items, each then in ``signoff/pending`` and in
+the README.
+
 .. table:: Open items of release 1.1
 
    ==================================  =============================================
@@ -100,8 +210,8 @@ Each open item that a check of the project reports is listed in
                                        row ER-14).
    ==================================  =============================================
 
-4 Changes since release 1.0
-===========================
+5.2 Changes since release 1.0
+-----------------------------
 
 The base's RTL has register slices on AW and W (for the ECO review's
 ER-3), the base is laid out against the ECO's budgets, the base flow has a
@@ -113,7 +223,7 @@ routed ECO netlist equal to the RTL (tool notes). The ECO's flat timing,
 0.41 ps short at SS on the fill read data inputs with the stages of commit
 f424df6, passes with those of release 1.1.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit 610e46f, and these notes were added in the commit
@@ -169,44 +279,3 @@ the README.
    ==================================  =============================================
 
 
-6 After release 1.1
-===================
-
-Main carries the work toward release 1.2, which is not yet made. Its
-changes are listed below. Their runs are in the run records of the repair
-recovery and of the fill credits.
-
-* The workload is run with a read memory that returns, among the due beats
-  of different ARIDs, the one that fell due first, and the random order
-  stays as run ``workload_random``. Each partition holds six fill credits
-  and a six-beat fill queue, and the top's two skid entries let the beats
-  of other partitions pass a beat without credit (commits 866eec9 to
-  0f1c5ea, review row FR-1). The workload gives 1.598 pixels per cycle per
-  partition, and 1.612 in the random order. The partition synthesizes to
-  33,760 cells.
-* ``make signoff`` runs the four-state run among its own scripts (review
-  row FR-2), and the partition's SDCs describe its reset as it is (FR-3).
-* The ``edge_pan`` run adds a frame that fills partition 0's fill queue to
-  six beats, which catches a fault in the queue's age pick there.
-* The interface specification and the integration notes state that the
-  write data can run one row ahead of a held-off address channel, what
-  ``STOP`` stops, the wait states of core-side accesses, ``IDLE`` at reset,
-  when ``STOP`` acts, and the order of rows and bands. The specification
-  and the integration notes define the workload by its case, memory order
-  and count.
-* The write lane's beat read indexes a pair store padded to eight beats
-  (commit bc16c52, review row ER-12), and a bench check in its own file
-  holds the beat index to 0 to 5 (commit bc5d709).
-* The scan chains are stitched again along the clock tree, clock nets keep
-  to M5 and above, the hold margin of the tree's repair is 8 ps, and the
-  top's timing is repaired on its extracted routed layout, not on the
-  global routes (commits bc6a67d to 53c1ee2, review rows RR-1 to RR-3 and
-  RR-6).
-* The ECO's repair stage puts its spares and new repeaters in SLVT, keeps
-  the fill read data cones in place, and routes the nets of the cells that
-  its legalization moves again (review rows ER-14 and RR-7). The ECO
-  revision meets setup on the moved write channel.
-* The hand-off SDCs stand alone, and ``check-handoff-sdc`` reads them with
-  the hand-off views alone (review row RR-5).
-* Both whole flows prove the routed netlist, and the top's proof is under
-  ``golden_x: free`` again.

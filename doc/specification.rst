@@ -716,7 +716,7 @@ RTL, and the last with both orders.
    24 result credits and 24-pair result FIFOs                1.349   n/a
    box over the corner pixels                                1.467   n/a
    columns from the highest, free rows first, urgency rule   1.516   1.297
-   six fill credits, skid passed by other partitions        1.612   1.598
+   six fill credits, skid passed by other partitions         1.612   1.598
    ========================================================  ======  ==========
 
 9.2 Budgets
@@ -936,8 +936,12 @@ The M6 band, the spare buffers and the write channel output registers'
 clock are in the top's layout scripts. The output registers keep their
 enable multiplexers and hang on the register tree, so that no clock gate
 delays them, and the tree's repair step holds their mean clock arrival to
-no later than the mean of the clk_core registers. In the base it comes
-2.9 ps before that mean. The capture registers are left to placement next
+no later than the mean of the clk_core registers, without raising any
+leaf so far that its earliest register stands more than 30 ps before that
+mean, since sign-off holds the registers on port paths within 44.4 ps (5 %
+of the period) of it. In the base their mean comes 0.15 ps before the
+clock's mean on the placed tree, and sign-off reads the port registers
+within 26.65 ps of it at SS. The capture registers are left to placement next
 to the fill pins, and their clock arrival has no budget. Placing the
 output registers between both pin positions was tried with two fences and
 broke the base's global route, so it is not built.
@@ -950,12 +954,11 @@ slices (section 3.6), so that the ready inputs reach only the output
 registers' load enables from the east edge. And the base is synthesized and
 laid out against the ECO's constraints, 52 % on the fill read data inputs
 and the write outputs, while its own sign-off keeps 40 %. On the base so
-built, the ECO adds or moves 0.84 % of the top's own instances. The
-spares that carry the moved inputs, and three base buffers on the fill
-read data paths, are super-low-threshold cells. Sign-off with its release
-bars passes on it, with 21.1 ps of setup at SS and 5.6 ps of hold (run
-record of release 1.1), and the fill read data and the write outputs meet
-their 52 %.
+built, the ECO adds or moves 0.85 % of the top's own instances. Its
+spares and the repeaters that it adds are super-low-threshold cells.
+Sign-off with its release bars passes on it, with 24.8 ps of setup at SS
+and 3.5 ps of hold at FF (run record of release 1.2), and the fill read
+data and the write outputs meet their 52 %.
 
 13 Protocol models
 ==================

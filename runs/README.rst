@@ -56,8 +56,13 @@ in the last column.
    ECO on repaired base   GDS           -82.8       -2,328       +3.6      29 edges    n/a    159,521 die      repair_recovery.rst
    workload, due first    RTL           n/a         n/a          n/a       n/a         n/a    n/a              fill_credits.rst
    ECO, unchanged stages  ECO route     -73.1 own   n/a          +12.1 FF  n/a         n/a    159,521 die      fill_credits.rst
-   partition, six credits GDS           +47.3       0            +9.1      2 edges     0      22,885 die       fill_credits.rst
+   partition, 6 credits   GDS           +47.3       0            +9.1      2 edges     0      22,885 die       fill_credits.rst
    base top, six credits  GDS           +3.6        0            +3.3      98 edges    0      159,521 die      fill_credits.rst
    ECO, SLVT registers    GDS           +3.6        0            +3.6      4 edges     n/a    159,521 die      fill_credits.rst
    ECO, SLVT repair       GDS           +3.6        0            +3.5      4 edges     0      159,521 die      fill_credits.rst
+   base top, port floor   GDS           +24.8       0            +3.4      366 edges   n/a    159,521 die      release_1_2.rst
+   ECO on port floor      GDS           +24.8       0            +3.5      9 edges     n/a    159,521 die      release_1_2.rst
+   partition release 1.2  GDS           +47.3       0            +9.1      2 edges     0      22,885 die       release_1_2.rst
+   base top release 1.2   GDS           +24.8       0            +3.4      366 edges   0      159,521 die      release_1_2.rst
+   ECO top release 1.2    GDS           +24.8       0            +3.5      9 edges     0      159,521 die      release_1_2.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
