@@ -260,23 +260,22 @@ and everything else stays as in the base.
 The ECO revision is made from the base's routed database by the scripted
 stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
 clock network cell for cell (2,151 cells, 18,903 sinks, no difference, on
-the layouts of run ``fill_top``), its logic and its outline, and leaves the
+the layouts of release 1.2), its logic and its outline, and leaves the
 partitions as routed: their GDS, abstract and timing views are the base's,
 byte for byte. Its spares and new repeaters are super-low threshold cells.
-It adds or moves 0.86 % of the top's own instances against a cap of 6 %.
+It adds or moves 0.85 % of the top's own instances against a cap of 6 %.
 
-On the layouts of main the ECO revision's whole sign-off run
-(``fill_eco``, run record of the fill credits) fails one item, the skew
-of the port registers at SS (46.5 ps against 44.4 ps), so the revision is
-not signed off on main. The fill
-read data inputs and the write outputs meet their 52 %: flat timing, with
-the partitions as netlists, reads +41.0 ps on ``fill_rdata`` and +55.1 ps
-on ``wr_wdata`` at SS. Flat timing and sign-off pick different reference
+The ECO revision is signed off with the release bars in release 1.2 (run
+record of release 1.2), with +24.8 ps of setup and +3.9 ps of hold at SS.
+The fill read data inputs and the write outputs meet their 52 %: flat
+timing, with the partitions as netlists, reads +33.44 ps on ``fill_rdata``
+and +57.06 ps on ``wr_wdata`` at SS, and +3.91 ps of hold on
+``fill_rdata`` at SS. Flat timing and sign-off pick different reference
 registers near the mean clock arrival, a few ps apart with derates, and
 the input delay counts from that register; the chip team should allow for
 that when it budgets ``fill_rdata``. The hand-off views in section 10 were
-made from the runs of main. Release 1.1's views and figures are in its
-release notes.
+made from the release run of release 1.2. Release 1.1's views and figures
+are in its release notes.
 
 10 Hand-off views
 =================
@@ -336,20 +335,23 @@ register nearest the mean at all three corners together, within 0.15 ps
 of the mean at each. Sign-off times one corner a session and picks another
 register at each corner. The hand-off's register can take its clock a
 few ps earlier or later than sign-off's register of the same corner, and
-port slacks then differ by as much. On the views of main the worst slacks
-agree with sign-off's within 0.1 ps. Each file lists its registers and their
-offsets in its header, and both modes of a level take the same registers.
-For the views of main they are given in the table below.
+port slacks then differ by as much. On the views of release 1.2 the
+worst slacks of the base agree with sign-off's within 0.3 ps; in the ECO
+revision the hand-off SDC reads the worst hold, +2.85 ps on a path from
+an input, 1.0 ps below sign-off's +3.89 ps at SS on ``fill_rdata[11]``. Each file lists its
+registers and their offsets in its header, and both modes of a level take
+the same registers. For the views of release 1.2 they are given in the
+table below.
 
 .. table:: Reference registers of the hand-off SDCs, at their ``CLK`` pins
 
    ========  ============  ============  ====================================================================
    Revision  Level         Clock         Register
    ========  ============  ============  ====================================================================
-   base      ``mci_top``   ``clk_core``  ``u_write.g_lane[2].u_lane.g_pair[8].pair[62]$_DFF_P_``
-   ECO       ``mci_top``   ``clk_core``  ``u_write.g_lane[3].u_lane.g_pair[17].pair[24]$_DFF_P_``
-   both      ``mci_top``   ``clk_apb``   ``u_apb.ref_a_base_q[25]$_SDFFE_PP0P_``
-   both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[10]$_DFF_P_``
+   base      ``mci_top``   ``clk_core``  ``u_write.g_lane[0].u_lane.g_pair[1].pair[3]$_DFF_P_``
+   ECO       ``mci_top``   ``clk_core``  ``u_front.g_prefetch[4].u_prefetch.hull_lo[3]$_DFFE_PP_``
+   both      ``mci_top``   ``clk_apb``   ``u_apb.ref_b_base_q[23]$_SDFFE_PP0P_``
+   both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[239]$_DFF_P_``
    both      ``mci_part``  ``clk_core``  ``u_fill_queue.gen_entry[5].stored_word[397]$_DFF_P_``
    ========  ============  ============  ====================================================================
 
@@ -385,20 +387,20 @@ fill, decap and tap cells, on any warning or error while an SDC is read, on
 any file that an SDC sources and on an SDC without port delays. It prints
 the port delays read and the worst slacks. ``make test-check-handoff-sdc``
 shows it failing on the project's own SDC, which sources the helper, and on
-a misspelt reference pin. On the views of main it gave the results below, at
-the worst of the three corners.
+a misspelt reference pin. On the views of release 1.2 it gave the results
+below, at the worst of the three corners.
 
 .. table:: Hand-off SDCs read with the views alone (slack in ps)
 
    ============  =====  ===========  ============  ============  ============  ============
    Level         Mode   Port delays  Base setup    Base hold     ECO setup     ECO hold
    ============  =====  ===========  ============  ============  ============  ============
-   ``mci_top``   func   3,260        +3.54         +3.34         +3.55         +3.52
-   ``mci_top``   shift  3,264        +170.70       +3.34         +192.84       +3.52
+   ``mci_top``   func   3,260        +24.49        +3.41         +24.48        +2.85
+   ``mci_top``   shift  3,264        +195.88       +3.41         +183.08       +2.85
    ``mci_part``  func   1,332        +47.29        +9.95         +47.29        +9.95
    ``mci_part``  shift  1,332        +2,467.12     +9.95         +2,467.12     +9.95
    ============  =====  ===========  ============  ============  ============  ============
 
 The top's functional setup is that of the pass-through output
-``fab_e_data[100]`` at SS in both revisions, which sign-off reads at +3.6
+``fab_e_data[81]`` at SS in both revisions, which sign-off reads at +24.8
 ps.
