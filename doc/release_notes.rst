@@ -95,9 +95,11 @@ Each open item that a check of the project reports is listed in
                                        own 60 ps at every corner; sign-off's bar,
                                        60 ps at TT, passes (pending list).
    top's cell count                    53,484 against the limit of 54,000.
-   mutants                             two survivors change no port on a legal
-                                       frame; the fill queue's age pick is caught
-                                       in partition 0 only.
+   mutants                             survivors: the replay mask (partition);
+                                       the box clamp's limit bit and the fill
+                                       queue's age pick in partition 1 (tops);
+                                       a dispatch credit bit and the write path's
+                                       ``stop`` term (control draw, tops).
    ==================================  =============================================
 
 4 Changes since release 1.1

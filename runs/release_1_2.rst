@@ -289,4 +289,11 @@ in the ECO revision (integration notes, section 10.1).
 * No fault is listed in the configurations, so the faults check had
   nothing to plant in any run.
 * The route reserve stays open (review row RR-4).
+* Surviving mutants of the release run, from each run's
+  ``mutants/mutants.csv``: at the partition, number 14 (the replay mask's
+  load enable stuck at 1); at both tops, number 2 (``y_max[0]`` inverted
+  in the box clamp), number 15 (``older[31]`` stuck at 1 in partition 1's
+  fill queue pick), and of the control draw numbers 91 (a dispatch credit
+  bit stuck at 0) and 93 (``stop`` stuck at 0 in the write path's
+  ``buffered_first`` logic). No test was added for them in this work.
 
