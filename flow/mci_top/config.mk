@@ -245,6 +245,14 @@ export MCI_ROUTE_PORT_HOLD_CLOCK  = clk_core
 export MCI_ROUTE_PORT_HOLD_PORTS  = node_* fill_r* fill_arready wr_awready wr_wready wr_bvalid wr_bresp*
 export MCI_ROUTE_PORT_HOLD_MARGIN = 8
 
+# Leaf nets of the tree may take any layer, and in the write lanes one
+# leaf was routed around the lane on M3 and M4: its far clock pins read
+# 61 ps at SS against the kit's 60 ps, with 42 ps at its BUFx16f. Where a
+# register clock pin reads over MCI_ROUTE_CLOCK_SLEW ps on the extraction,
+# its leaf is split in two at the same depth (clock_split.tcl), ahead of
+# the repair and once more after it
+export MCI_ROUTE_CLOCK_SLEW = 56
+
 # =============================================================================
 # Finishing
 # =============================================================================

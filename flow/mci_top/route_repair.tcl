@@ -57,10 +57,10 @@ proc route_snapshot {block} {
 }
 
 # New and resized cells are legalized with every other cell locked, the
-# nets on their pins lose their wires, and the router routes them again;
-# returns {added resized rerouted}
-proc route_legalize {block before} {
-  set changed {}
+# nets on their pins and those in extra lose their wires, and the router
+# routes them again; returns {added resized rerouted}
+proc route_legalize {block before {extra {}}} {
+  set changed $extra
   set count_added 0
   set count_resized 0
   foreach inst [$block getInsts] {
@@ -159,6 +159,32 @@ if {[llength $port_buffers]} {
   set totals [route_legalize $block $before]
   route_extract $spef
 }
+# Register clock pins over MCI_ROUTE_CLOCK_SLEW ps on the extraction have
+# their leaf split (clock_split.tcl), up to two rounds that route and
+# extract again, before the repair and once more after it
+proc route_split_clock {block spef rounds} {
+  set splits 0
+  if {![info exists ::env(MCI_ROUTE_CLOCK_SLEW)]} {
+    return $splits
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set before [route_snapshot $block]
+    set nets [split_clock_leaves $::env(MCI_ROUTE_CLOCK_SLEW) $::env(REPORTS_DIR)/5_route_clock_split.rpt]
+    if {![llength $nets]} {
+      break
+    }
+    route_legalize $block $before $nets
+    route_extract $spef
+    incr splits [expr {[llength [$block getInsts]] - [dict size $before]}]
+  }
+  return $splits
+}
+if {[info exists ::env(MCI_ROUTE_CLOCK_SLEW)]} {
+  source $::env(MCI_COMMON)/clock_split.tcl
+  close [open $::env(REPORTS_DIR)/5_route_clock_split.rpt w]
+}
+set clock_splits [route_split_clock $block $spef 2]
+
 set before [route_snapshot $block]
 repair_routed_timing -rounds $::env(MCI_ROUTE_REPAIR_ROUNDS) \
   -setup_margin $::env(MCI_ROUTE_SETUP_MARGIN) -hold_margin $::env(MCI_ROUTE_HOLD_MARGIN) \
@@ -173,11 +199,13 @@ foreach inst [$block getInsts] {
   }
 }
 route_extract $spef
+incr clock_splits [route_split_clock $block $spef 1]
 set hold_after [worst_hold]
 lassign $totals count_added count_resized cleared
 puts $file "added $count_added"
 puts $file "resized $count_resized"
 puts $file "nets_rerouted_for_ports $cleared"
+puts $file "clock_leaf_splits $clock_splits"
 puts $file [format "hold_after_ps %.2f" $hold_after]
 close $file
 utl::info FLW 971 [format "Route repair: %d port buffers, %d cells added in all, %d resized; worst hold %.2f -> %.2f ps" \
