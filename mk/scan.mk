@@ -148,7 +148,7 @@ test-target-scripts: FORCE
 SIGNOFF_SCRIPTS := scan-flush-mci_part scan-flush-mci_top \
                    target-utilization-mci_part target-channels-mci_top \
                    target-vt-mci_part target-vt-mci_top target-ir check-bump-sources \
-                   clock-pins-mci_part clock-pins-mci_top test-check-clock-pins \
+                   clock-pins-mci_part clock-pins-mci_top clock-pins-mci_top-eco test-check-clock-pins \
                    tb-xcheck test-xcheck
 
 signoff-scripts: FORCE
