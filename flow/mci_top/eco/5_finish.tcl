@@ -5,7 +5,7 @@
 source $::env(MCI_FLOW)/eco/load.tcl
 source $::env(MCI_FLOW)/eco/clock_network.tcl
 
-eco_load 4_route
+eco_load 4_hold
 eco_read_constraints $::env(MCI_ECO_SDC)
 set block [ord::get_db_block]
 set out   $::env(MCI_ECO_DIR)
