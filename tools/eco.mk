@@ -6,7 +6,7 @@
 # session of its own, and save a database each in ECO_DIR
 ECO_DIR     ?= $(BUILD)/mci_top_eco
 ECO_BASE_DB ?= $(call orfs_results,mci_top)/6_final.odb
-ECO_STAGES  := 1_open 2_pins 3_repair 4_route 5_finish
+ECO_STAGES  := 1_open 2_pins 3_repair 4_route 4_hold 5_finish
 
 # The GDS is streamed by the flow's own merge, as a variant of the top's
 # layout, so that the partitions' GDS goes in as in the base
@@ -28,6 +28,8 @@ eco_env = MCI_FLOW=$(ROOT)/flow/mci_top \
           MCI_ECO_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*" \
           MCI_ECO_SETUP_MARGIN=20 \
           MCI_ECO_HOLD_MARGIN=15 \
+          MCI_ECO_FILL_HOLD_MARGIN=6 \
+          MCI_ECO_FILL_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
           MCI_ECO_FILL_CELLS="$(eco_fill_cells)" \
           MCI_ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
           PLATFORM_DIR=$(PLATFORM_DIR)
@@ -49,6 +51,10 @@ eco-1_open: FORCE
 
 eco-2_pins eco-3_repair eco-4_route eco-5_finish: eco-%: FORCE
 	@$(call eco_session,$*,,$*)
+
+# The fill read data's hold at FF is judged with the fast corner alone
+eco-4_hold: FORCE
+	@$(call eco_session,4_hold,MCI_ECO_REPORT_CORNER=fast,4_hold)
 
 eco-6_gds: FORCE
 	@test -s $(ECO_DIR)/mci_top_eco.def || (echo "eco-6_gds: no ECO DEF, run eco-5_finish first"; exit 1)
@@ -94,6 +100,7 @@ eco-mci_top:
 	$(MAKE) eco-2_pins
 	$(MAKE) eco-3_repair
 	$(MAKE) eco-4_route
+	$(MAKE) eco-4_hold
 	$(MAKE) eco-5_finish
 	$(MAKE) eco-6_gds
 	$(MAKE) eco-report-5_finish
