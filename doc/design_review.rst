@@ -585,8 +585,10 @@ needs, and both levels ended their global routes over the router's
 reserve. The findings below come from the routed layouts of release 1.1
 and the runs made to answer them (run record of the repair recovery). Rows
 RR-1 to RR-6 rest on the layouts of commit 53c1ee2, RR-7 and RR-8 on those
-of commit be1d29c (run record of the fill credits), and the fixes of RR-8
-and RR-9 on the layouts of release 1.2 (run record of release 1.2).
+of commit be1d29c (run record of the fill credits), the fix of RR-8 and
+RR-10 on the layouts of release 1.2 (run record of release 1.2), RR-11 on
+the ECO revision rebuilt on the base of RR-10's fix, and the fixes of RR-9
+to RR-11 on the layouts of release 1.3 (run record of release 1.3).
 
 .. list-table:: Repair and route review
    :header-rows: 1
@@ -641,8 +643,10 @@ and RR-9 on the layouts of release 1.2 (run record of release 1.2).
      - Not met. The partition ends 2 edges over, beside bank column B.
        The top's count swings with small netlist changes, from 9 to 366
        edges, all at x 315 to 364 um above the write lanes, where the ECO
-       band blocks M6; the layouts of release 1.2 have 366, all with free
-       tracks. Both rows stay in the pending list with their figures and
+       band blocks M6; the layouts of releases 1.2 and 1.3 have 366, all
+       with free tracks, and the route check fails both levels' final
+       step in the release run, so the design is not signed off. Both
+       rows stay in the pending list with their figures and
        attempts. Detailed routing ends with no violation.
      - check-route-mci_part, check-route-mci_top
    * - RR-5
@@ -711,10 +715,43 @@ and RR-9 on the layouts of release 1.2 (run record of release 1.2).
        4bdbb3f, ``make signoff SIGNOFF_ARGS=--release`` brought the
        partition, the base top and the ECO revision to SIGNOFF PASS with
        the release bars, every recorded figure within its 2 % (run record
-       of release 1.2). The run's own clock pin check failed at one
-       register of the base top, 61.23 ps at SS against 60 ps; that item
-       is in the pending list.
+       of release 1.2), but the run's own clock pin check failed at the
+       base top (RR-10). The release run of release 1.3, from a clean
+       clone of commit e7228ec, is the one that the documents go by
+       (run record of release 1.3).
      - make signoff SIGNOFF_ARGS=--release
+   * - RR-10
+     - On the layouts of release 1.2 the base top's register clock pins
+       ``u_write.g_lane[3].u_lane.g_pair[22].pair[38]`` and ``pair[39]``
+       read 61.23 ps at SS against the kit's 60 ps, on the flow's
+       parasitics, with 41.9 ps at their BUFx16f leaf buffer. The leaf
+       drives 12 registers over 21 x 32 um, and the router, which keeps
+       only the tree's trunk to the clock layers, ran its 118 um of wire
+       on M3 and M4 south and then east around the lane to the two far
+       pins. The check was not run on the ECO revision, which read 61.51
+       ps there once it was.
+     - high
+     - The top's repair on the extracted routed layout splits a leaf
+       buffer that drives a register clock pin over 56 ps: a copy at the
+       same depth, fed by the same net, takes the half of the registers
+       that holds the worst pin, and both nets are routed again
+       (``clock_split.tcl``). The base reads 57.14 ps at SS and the ECO
+       revision 56.70 ps; ``make signoff`` runs the check on both.
+     - clock-pins-mci_top, clock-pins-mci_top-eco
+   * - RR-11
+     - Rebuilt on the base with the split leaf, the ECO revision missed
+       hold at FF at sign-off by 0.25 ps, from ``fill_rdata[329]``, whose
+       capture register is clocked 48 ps after the input delay's
+       reference register at FF. The ECO's finish stage, with both
+       corners loaded, read the fill read data's hold at FF as +16.7 ps,
+       since its reference pins then took the slow corner's arrivals.
+     - high
+     - A hold stage on the routed ECO, with the fast corner alone, puts a
+       delay buffer before each fill read data capture register under
+       6 ps of hold at FF (one, at ``capture_data[329]``), legalized with
+       every other cell locked and routed again. Sign-off's slack then
+       passes, with +2.99 ps of hold at FF on a scan chain path.
+     - signoff slack of mci_top-eco
 
 9 Fill and constraint review
 ============================

@@ -259,23 +259,28 @@ and everything else stays as in the base.
 
 The ECO revision is made from the base's routed database by the scripted
 stages in ``flow/mci_top/eco`` (``make eco-mci_top``). It keeps the base's
-clock network cell for cell (2,151 cells, 18,903 sinks, no difference, on
-the layouts of release 1.2), its logic and its outline, and leaves the
+clock network cell for cell (2,152 cells, 18,903 sinks, no difference, on
+the layouts of release 1.3), its logic and its outline, and leaves the
 partitions as routed: their GDS, abstract and timing views are the base's,
-byte for byte. Its spares and new repeaters are super-low threshold cells.
-It adds or moves 0.85 % of the top's own instances against a cap of 6 %.
+byte for byte. Its spares and new repeaters are super-low threshold cells,
+and a stage after its route, timed with the fast corner alone, puts a delay buffer
+before each fill read data capture register under 6 ps of hold at FF. It
+adds or moves 0.79 % of the top's own instances against a cap of 6 %.
 
-The ECO revision is signed off with the release bars in release 1.2 (run
-record of release 1.2), with +24.8 ps of setup and +3.9 ps of hold at SS.
-The fill read data inputs and the write outputs meet their 52 %: flat
-timing, with the partitions as netlists, reads +33.44 ps on ``fill_rdata``
-and +57.06 ps on ``wr_wdata`` at SS, and +3.91 ps of hold on
+Neither revision is signed off in release 1.3: the ECO revision and the
+base reach SIGNOFF PASS with the release bars (run record of release
+1.3), the ECO with +24.8 ps of setup and +3.0 ps of hold at SS,
+but the project's route check fails at both levels (2 and 366 gcell edges
+over the router's reserve, all with free tracks). The fill read data
+inputs and the write outputs meet their 52 %: flat timing, with the
+partitions as netlists, reads +49.47 ps on ``fill_rdata`` and
++51.91 ps on ``wr_wdata`` at SS, and +3.34 ps of hold on
 ``fill_rdata`` at SS. Flat timing and sign-off pick different reference
 registers near the mean clock arrival, a few ps apart with derates, and
 the input delay counts from that register; the chip team should allow for
 that when it budgets ``fill_rdata``. The hand-off views in section 10 were
-made from the release run of release 1.2. Release 1.1's views and figures
-are in its release notes.
+made from the release run of release 1.3. Earlier releases' views and
+figures are in their release notes and run records.
 
 10 Hand-off views
 =================
@@ -335,20 +340,20 @@ register nearest the mean at all three corners together, within 0.15 ps
 of the mean at each. Sign-off times one corner a session and picks another
 register at each corner. The hand-off's register can take its clock a
 few ps earlier or later than sign-off's register of the same corner, and
-port slacks then differ by as much. On the views of release 1.2 the
+port slacks then differ by as much. On the views of release 1.3 the
 worst slacks of the base agree with sign-off's within 0.3 ps; in the ECO
-revision the hand-off SDC reads the worst hold, +2.85 ps on a path from
-an input, 1.0 ps below sign-off's +3.89 ps at SS on ``fill_rdata[11]``. Each file lists its
-registers and their offsets in its header, and both modes of a level take
-the same registers. For the views of release 1.2 they are given in the
-table below.
+revision the hand-off SDC reads the worst hold, +2.76 ps on a path from
+an input, 0.23 ps below sign-off's +2.99 ps at SS on ``fill_rdata[11]``.
+Each file lists its registers and their offsets in its header, and both
+modes of a level take the same registers. For the views of release 1.3
+they are given in the table below.
 
 .. table:: Reference registers of the hand-off SDCs, at their ``CLK`` pins
 
    ========  ============  ============  ====================================================================
    Revision  Level         Clock         Register
    ========  ============  ============  ====================================================================
-   base      ``mci_top``   ``clk_core``  ``u_write.g_lane[0].u_lane.g_pair[1].pair[3]$_DFF_P_``
+   base      ``mci_top``   ``clk_core``  ``u_write.g_lane[2].u_lane.g_pair[2].pair[61]$_DFF_P_``
    ECO       ``mci_top``   ``clk_core``  ``u_front.g_prefetch[4].u_prefetch.hull_lo[3]$_DFFE_PP_``
    both      ``mci_top``   ``clk_apb``   ``u_apb.ref_b_base_q[23]$_SDFFE_PP0P_``
    both      ``mci_top``   ``clk_fab``   ``u_pass.west_data[239]$_DFF_P_``
@@ -387,7 +392,7 @@ fill, decap and tap cells, on any warning or error while an SDC is read, on
 any file that an SDC sources and on an SDC without port delays. It prints
 the port delays read and the worst slacks. ``make test-check-handoff-sdc``
 shows it failing on the project's own SDC, which sources the helper, and on
-a misspelt reference pin. On the views of release 1.2 it gave the results
+a misspelt reference pin. On the views of release 1.3 it gave the results
 below, at the worst of the three corners.
 
 .. table:: Hand-off SDCs read with the views alone (slack in ps)
@@ -395,8 +400,8 @@ below, at the worst of the three corners.
    ============  =====  ===========  ============  ============  ============  ============
    Level         Mode   Port delays  Base setup    Base hold     ECO setup     ECO hold
    ============  =====  ===========  ============  ============  ============  ============
-   ``mci_top``   func   3,260        +24.49        +3.41         +24.48        +2.85
-   ``mci_top``   shift  3,264        +195.88       +3.41         +183.08       +2.85
+   ``mci_top``   func   3,260        +24.49        +3.41         +24.48        +2.76
+   ``mci_top``   shift  3,264        +195.85       +3.41         +194.20       +2.76
    ``mci_part``  func   1,332        +47.29        +9.95         +47.29        +9.95
    ``mci_part``  shift  1,332        +2,467.12     +9.95         +2,467.12     +9.95
    ============  =====  ===========  ============  ============  ============  ============

@@ -6,33 +6,58 @@
 Anser-MCI release notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
-Release 1.2 is commit 4bdbb3f, and these notes were added in the commits
-after it. It holds both revisions of ``mci_top`` signed off: the base, and
-the ECO revision for the next chip floorplan. From a clean clone of commit
-4bdbb3f, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` built the
-partition, the base top and the ECO top and ran the sign-off command on
-each with its release bars, which hold every check of a whole run and the
-comparison with ``runs/signoff.csv`` (run ``release_1_2``, run record of
-release 1.2, 205 minutes). The run's own checks failed in three steps: the
-route check at both levels, over the router's reserve as in release 1.1,
-and the clock pin slew check at the base top, 61.23 ps at SS at one
-register against the project's 60 ps (section 3).
+Release 1.3 is commit e7228ec, and these notes were added in the commits
+after it. It holds both revisions of ``mci_top``: the base, and the ECO
+revision for the next chip floorplan. It is not signed off. From a clean
+clone of commit e7228ec, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+built the partition, the base top and the ECO top, ran the sign-off
+command on each with its release bars, which hold every check of a whole
+run and the comparison with ``runs/signoff.csv``, and then the flat timing
+of both revisions and the project's own scripts (run ``release_1_3``, run
+record of release 1.3, 219 minutes). All three configurations
+reached SIGNOFF PASS. The make run failed two of its steps, both on the
+project's route check: ``final-mci_part``, 2 gcell edges over the global
+router's reserve, and ``final-mci_top``, 366 edges, all with free tracks
+(section 3).
 
-.. table:: Sign-off state of release 1.2
+.. table:: Sign-off state of release 1.3
 
    ================  ==================  ===========================================
    Configuration     Verdict             Run
    ================  ==================  ===========================================
-   ``mci_part``      SIGNOFF PASS,       ``release_1_2``, clean checkout of
-                     ``--release``       4bdbb3f
-   ``mci_top``       SIGNOFF PASS,       ``release_1_2``, clean checkout of
-                     ``--release``       4bdbb3f
-   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_2``, clean checkout of
-                     ``--release``       4bdbb3f
+   ``mci_part``      SIGNOFF PASS,       ``release_1_3``, clean checkout of
+                     ``--release``       e7228ec
+   ``mci_top``       SIGNOFF PASS,       ``release_1_3``, clean checkout of
+                     ``--release``       e7228ec
+   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_3``, clean checkout of
+                     ``--release``       e7228ec
    ================  ==================  ===========================================
+
+.. table:: Steps of the release run
+
+   ============================  ======  ==========================================
+   Step                          Result  Figure
+   ============================  ======  ==========================================
+   ``final-mci_part``            FAIL    route check: 2 gcell edges over the
+                                         router's reserve
+   ``signoff-run-mci_part``      pass    SIGNOFF PASS
+   ``final-mci_top``             FAIL    route check: 366 gcell edges over the
+                                         router's reserve
+   ``signoff-run-mci_top``       pass    SIGNOFF PASS
+   ``eco-mci_top``               pass    0.79 % of own instances added or
+                                         moved
+   ``signoff-run-mci_top-eco``   pass    SIGNOFF PASS
+   ``flat-timing-signoff``       pass    registers +46.93 / +3.44 ps, clk_core
+                                         ports +55.33 / +10.79 ps
+   ``flat-timing-eco-signoff``   pass    registers +46.93 / +3.30 ps, clk_core
+                                         ports +49.47 / +9.07 ps
+   ``signoff-scripts``           pass    14 of 14; clock pins 57.14 ps (base)
+                                         and 56.70 ps (ECO) at SS
+   ``eco-scripts``               pass    its SDCs, cap, clock network, proof
+   ============================  ======  ==========================================
 
 The hand-off views of both revisions were made by ``make handoff`` from
 that run's layouts and sign-off runs; their manifests are in ``runs/``, and
@@ -42,7 +67,7 @@ timing.
 2 Contents
 ==========
 
-Release 1.2 contains the items below, as releases 1.0 and 1.1 did. Every generated file names its
+Release 1.3 contains the items below, as releases 1.0 to 1.2 did. Every generated file names its
 generator.
 
 .. table:: Contents
@@ -76,6 +101,89 @@ generator.
 Each open item that a check of the project reports is listed in
 ``signoff/pending`` with its figure; all are in the README.
 
+.. table:: Open items of release 1.3
+
+   ==================================  =============================================
+   Item                                Reason
+   ==================================  =============================================
+   global route reserve                2 gcell edges in the partition and 366 in
+                                       the base top end over the router's reserve,
+                                       all with free tracks; detailed routing is
+                                       clean (review row RR-4). The route check
+                                       fails ``final-mci_part`` and
+                                       ``final-mci_top``, so the release is not
+                                       signed off.
+   sustained figure on two meshes      1.598 on the workload and 1.612 in random
+                                       order; the two meshes with the largest
+                                       vectors give 1.305 and 1.313, under 1.5.
+   thin hold                           +3.4 ps at FF at the base top's sign-off,
+                                       +3.3 ps at FF and +3.0 ps at SS at the
+                                       ECO's.
+   top's cell count                    53,484 against the limit of 54,000.
+   mutants                             survivors: the replay mask (partition);
+                                       the box clamp's limit bit and the fill
+                                       queue's age pick in partition 1 (tops);
+                                       a dispatch credit bit and the write path's
+                                       ``stop`` term (control draw, tops).
+   ==================================  =============================================
+
+4 Changes since release 1.2
+===========================
+
+The runs of these changes are in the run record of release 1.3.
+
+* The top's repair on its extracted routed layout splits a clock leaf
+  buffer that drives a register clock pin over 56 ps: a copy at the same
+  depth takes the half of its registers that holds the worst pin (commit
+  d694b49, review row RR-10). The base top's worst register clock pin at
+  SS is 57.14 ps, where release 1.2 had 61.23 ps, and the ECO revision's
+  56.70 ps.
+* ``make signoff`` runs the clock pin check on the ECO revision's final
+  layout too (``clock-pins-mci_top-eco``).
+* The ECO has a hold stage on its routed layout, run with the fast corner
+  alone, that puts a delay buffer before each fill read data capture
+  register under 6 ps of hold at FF (commit a8b4ad2, review row RR-11).
+
+5 Release 1.2
+=============
+
+Release 1.2 is commit 4bdbb3f, and these notes were added in the commits
+after it. It holds both revisions of ``mci_top``: the base, and the ECO
+revision for the next chip floorplan. It is not signed off. From a clean clone of commit
+4bdbb3f, ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` built the
+partition, the base top and the ECO top and ran the sign-off command on
+each with its release bars, which hold every check of a whole run and the
+comparison with ``runs/signoff.csv`` (run ``release_1_2``, run record of
+release 1.2, 205 minutes). The run's own checks failed in three steps: the
+route check at both levels, over the router's reserve as in release 1.1,
+and the clock pin slew check at the base top, 61.23 ps at SS at one
+register against the project's 60 ps (section 5.1). Release 1.3 mends the
+clock pin slew.
+
+.. table:: Sign-off state of release 1.2
+
+   ================  ==================  ===========================================
+   Configuration     Verdict             Run
+   ================  ==================  ===========================================
+   ``mci_part``      SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
+   ``mci_top``       SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
+   ``mci_top-eco``   SIGNOFF PASS,       ``release_1_2``, clean checkout of
+                     ``--release``       4bdbb3f
+   ================  ==================  ===========================================
+
+The hand-off views of both revisions were made by ``make handoff`` from
+that run's layouts and sign-off runs; their manifests are in ``runs/``, and
+the partition port budgets in ``constraints/`` were written from its flat
+timing.
+
+5.1 Open items of release 1.2
+-----------------------------
+
+Release 1.2 had these open items, each then in ``signoff/pending`` and in
+the README.
+
 .. table:: Open items of release 1.2
 
    ==================================  =============================================
@@ -102,8 +210,8 @@ Each open item that a check of the project reports is listed in
                                        ``stop`` term (control draw, tops).
    ==================================  =============================================
 
-4 Changes since release 1.1
-===========================
+5.2 Changes since release 1.1
+-----------------------------
 
 The runs of these changes are in the run records of the repair recovery,
 of the fill credits and of release 1.2.
@@ -149,20 +257,23 @@ of the fill credits and of release 1.2.
 * Both whole flows prove the routed netlist, and the top's proof is under
   ``golden_x: free`` again.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit 32bb854, and these notes were added in the commits
-after it. It holds both revisions of ``mci_top`` signed off: the base, and
-the ECO revision for the next chip floorplan, with the write channel pins
-on the east edge and the fill read data and write outputs at 52 %. From a
+after it. It holds both revisions of ``mci_top``: the base, and the ECO
+revision for the next chip floorplan, with the write channel pins on the
+east edge and the fill read data and write outputs at 52 %. It is not
+signed off, since the route check failed at both levels in its release
+run (``final-mci_part`` and ``final-mci_top``, 2 and 73 gcell edges over
+the router's reserve). From a
 clean checkout of commit 32bb854, ``make signoff THREADS=8
 SIGNOFF_ARGS=--release`` built the partition, the base top and the ECO top
 and ran the sign-off command on each with its release bars, which hold
 every check of a whole run and the comparison with ``runs/signoff.csv``
-(run ``release_1_1``, run record of release 1.1). Release 1.0 (section 6)
+(run ``release_1_1``, run record of release 1.1). Release 1.0 (section 7)
 had left the ECO revision short of sign-off, and release 1.1 is the first
-with all three configurations signed off.
+with all three configurations at SIGNOFF PASS.
 
 .. table:: Sign-off state of release 1.1
 
@@ -180,7 +291,7 @@ with all three configurations signed off.
 The hand-off views of both revisions were made by ``make handoff`` from
 that run's layouts and sign-off runs; their manifests are in ``runs/``.
 
-5.1 Open items of release 1.1
+6.1 Open items of release 1.1
 -----------------------------
 
 Release 1.1 had these open items, each then in ``signoff/pending`` and in
@@ -212,7 +323,7 @@ the README.
                                        row ER-14).
    ==================================  =============================================
 
-5.2 Changes since release 1.0
+6.2 Changes since release 1.0
 -----------------------------
 
 The base's RTL has register slices on AW and W (for the ECO review's
@@ -225,14 +336,15 @@ routed ECO netlist equal to the RTL (tool notes). The ECO's flat timing,
 0.41 ps short at SS on the fill read data inputs with the stages of commit
 f424df6, passes with those of release 1.1.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 610e46f, and these notes were added in the commit
 after it. It holds the RTL, testbench, constraints, flow, sign-off
-configurations and run records of both revisions of ``mci_top``: the base revision, which is signed off, and the
-ECO revision for the next chip floorplan, which is built and checked but
-not signed off. The hand-off views of both are built by ``make handoff``
+configurations and run records of both revisions of ``mci_top``: the base
+revision, at SIGNOFF PASS but with the route check failing at both
+levels, and the ECO revision for the next chip floorplan, which is built
+and checked but not signed off. The hand-off views of both are built by ``make handoff``
 from the layouts and sign-off runs that ``make signoff`` leaves.
 
 .. table:: Sign-off state of release 1.0
