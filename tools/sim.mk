@@ -9,7 +9,7 @@ TB_FILES     ?= tb/files.f
 TB_CHECKS    ?= $(TB_ROOT)/tb/mci_tb_beat_check.sv
 TB_MODELS    ?= $(sort $(wildcard $(TB_ROOT)/sim/*.sv))
 TB_RTL       ?= $(sort $(wildcard $(TB_ROOT)/rtl/common/*.sv $(TB_ROOT)/rtl/part/*.sv $(TB_ROOT)/rtl/top/*.sv))
-TB_RUNS      ?= smoke workload workload_random reset_core reset_apb reset_min fill_ooo \
+TB_RUNS      ?= smoke workload workload_random full_width reset_core reset_apb reset_min fill_ooo \
                 bands largest_vectors edge_pan write_holdoff stop_idle passthrough apb_access
 TB_PERIOD_NS ?= 0.888
 TB_THREADS   ?= 4
