@@ -34,11 +34,13 @@ ci-model-selftest: FORCE
 ci-function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/$*_function
 
-# The bench with the project's own checks, which the sign-off bench lists
-# leave out, and the beat check against a lane that wraps late
+# The bench with the project's own checks and runs, which the sign-off bench
+# lists leave out, the beat check against a lane that wraps late and the
+# full-width run against a cell column count of eight bits
 ci-bench-checks: FORCE
 	$(MAKE) tb-verilator
 	$(MAKE) test-beat-check
+	$(MAKE) test-width-check
 
 ci-flow-mci_part: FORCE
 	$(MAKE) flow-mci_part
