@@ -69,4 +69,5 @@ in the last column.
    partition release 1.3  GDS           +47.3       0            +9.1      2 edges     0      22,885 die       release_1_3.rst
    base top release 1.3   GDS           +24.8       0            +3.4      366 edges   0      159,521 die      release_1_3.rst
    ECO top release 1.3    GDS           +24.8       0            +3.0      73 edges    0      159,521 die      release_1_3.rst
+   full-width bench       RTL           n/a         n/a          n/a       n/a         n/a    n/a              full_width.rst
    =====================  ============  ==========  ===========  ========  ==========  =====  ===============  ==========================
